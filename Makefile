@@ -44,6 +44,47 @@ image: place
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(BUILD)/3_place.def" | $(OPENROAD)
 	klayout -b -r flow/layout_image.py -rd def_file=$(BUILD)/3_place.def -rd png_file=$(BUILD)/3_place.png
 
+# TARGETS THE COMMAND DOES NOT MEASURE
+# SLVT share and starting utilization, each followed by its self-test, which must fail.
+TARGET_ODB ?= $(RESULTS)/3_place.odb
+.PHONY: check-place-targets check-final-targets check-targets
+check-place-targets: place
+	$(MAKE) --no-print-directory check-targets TARGET_ODB=$(RESULTS)/3_place.odb
+
+check-final-targets: final
+	$(MAKE) --no-print-directory check-targets TARGET_ODB=$(RESULTS)/6_final.odb
+
+check-targets:
+	CHECK_ODB=$(TARGET_ODB) $(OPENROAD) scripts/check_slvt.tcl
+	CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_FLOOR_ODB=$(RESULTS)/2_floorplan.odb CHECK_ODB=$(TARGET_ODB) \
+	  $(OPENROAD) scripts/check_utilization.tcl
+	if CHECK_SLVT_SELFTEST=1 CHECK_ODB=$(TARGET_ODB) $(OPENROAD) scripts/check_slvt.tcl; then \
+	  echo "check_slvt: the self-test passed, expected a failure"; exit 1; fi
+	if CHECK_UTILIZATION_SELFTEST=1 CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_FLOOR_ODB=$(RESULTS)/2_floorplan.odb \
+	  CHECK_ODB=$(TARGET_ODB) $(OPENROAD) scripts/check_utilization.tcl; then \
+	  echo "check_utilization: the self-test passed, expected a failure"; exit 1; fi
+	echo "check-targets: both self-tests fail as they must"
+
+# SCAN SHIFT
+# Every chain of the database must shift a pattern through each stage, and a chain with one link cut must
+# fail.
+SCAN_ODB ?= $(RESULTS)/6_final.odb
+.PHONY: scan-shift
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_ODB) $(RESULTS)/scan_chains.txt
+	SCAN_DIR=build/scan/fault SCAN_FAULT=break:5:400 scripts/scan_shift.sh $(SCAN_ODB) $(RESULTS)/scan_chains.txt; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "scan-shift: the cut chain gave exit $$status, expected 1"; exit 1; fi; \
+	  echo "scan-shift: the cut chain fails as it must"
+
+# SIGN-OFF
+# The tile from a clean checkout to GDS, the whole sign-off run, and the project's own checks on the result.
+.PHONY: signoff
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory scan-shift check-targets fourstate TARGET_ODB=$(RESULTS)/6_final.odb \
+	  SCAN_ODB=$(RESULTS)/6_final.odb
+
 # POWER GRID
 .PHONY: power-sources power-grid
 power-sources: floorplan
@@ -58,15 +99,23 @@ power-grid: power-sources place
 # CI
 # The flow through placement, its floorplan and scan targets, and the early sign-off of the placed design
 .PHONY: ci
-ci: function prove check-floorplan early
+ci: function prove fourstate check-floorplan early check-place-targets
 
 # FUNCTION
-.PHONY: function prove model-test
+.PHONY: function prove model-test fourstate
 model-test:
 	python3 model/test_model.py
 
 function: model-test
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The four-state run must pass on the shipped RTL and fail on the AXI slave without its response reset.
+fourstate:
+	scripts/fourstate.sh
+	FOURSTATE_DIR=build/fourstate/broken scripts/fourstate.sh tests/cases/bira_axi_slave_no_reset.sv; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "fourstate: the broken slave gave exit $$status, expected 1"; exit 1; fi; \
+	  echo "fourstate: the broken slave fails as it must"
 
 # The proof must pass on the shipped store and fail on the deliberately broken copy.
 prove:
