@@ -28,7 +28,7 @@ orfs-%:
 	$(ORFS) $*
 
 # PLACED DESIGN
-.PHONY: report-place check-floorplan early image
+.PHONY: report-place check-floorplan early image image-final
 report-place: place
 	REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=constraints/bira_tile_func.sdc \
 	  $(OPENROAD) flow/report_place.tcl | tee $(REPORTS)/place_func.rpt
@@ -43,6 +43,10 @@ early: place
 image: place
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(BUILD)/3_place.def" | $(OPENROAD)
 	klayout -b -r flow/layout_image.py -rd def_file=$(BUILD)/3_place.def -rd png_file=$(BUILD)/3_place.png
+
+image-final: final
+	klayout -b -r flow/layout_image.py -rd def_file=$(RESULTS)/6_final.def -rd png_file=$(BUILD)/6_final.png \
+	  -rd routed=1
 
 # TARGETS THE COMMAND DOES NOT MEASURE
 # SLVT share and starting utilization, each followed by its self-test, which must fail.

@@ -64,9 +64,15 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place_post.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export BIRA_FLOW_DIR          = $(FLOW_DIR)
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER     = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_pre.tcl

@@ -26,11 +26,20 @@ view.clear_layers()
 # LAYERS
 layout = view.cellview(0).layout()
 styles = {"OUTLINE": (0x7f8fa6, 0x2f3640, 1), "PLACEMENT_BLK": (0xfbc531, 0xe1b12c, 2), "M4": (0xc23616, 0xc23616, 0)}
+# A routed database shows its signal layers too, and the M8/M9 grid as outlines.
+routed = globals().get("routed", "0") == "1"
+wires = {"M2": 0x00a8ff, "M3": 0x4cd137, "M4": 0xe84118, "M5": 0x9c88ff, "M6": 0xfbc531, "M7": 0x00cec9}
+if routed:
+    styles = {"OUTLINE": (0x7f8fa6, 0x2f3640, 1)}
+    styles.update({layer: (color, color, 1) for layer, color in wires.items()})
+    styles.update({"M8": (0xffffff, 0x718093, 1), "M9": (0xffffff, 0x2f3640, 1)})
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     name = info.name or str(info.layer)
     for key, (fill, frame, pattern) in styles.items():
-        if name.startswith(key) and (key != "M4" or "PIN" in name):
+        if routed and key.startswith("M") and name.split(".")[0] != key:
+            continue
+        if name.startswith(key) and (routed or key != "M4" or "PIN" in name):
             props = pya.LayerPropertiesNode()
             props.source = f"{info.layer}/{info.datatype}@1"
             props.fill_color = fill

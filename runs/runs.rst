@@ -69,3 +69,23 @@ No run has reached routing yet, so overflow and DRC counts are not measured.
      - 100,638
      - 20,622 / 58%
      - cts_first.rst
+   * - cts-leafinput
+     - as place-d16
+     - clock tree and repair; global routing stopped
+     - -21.7 / not read
+     - met at 10 ps margin (estimate)
+     - not run
+     - not run
+     - 99,241
+     - 20,511 / 58%
+     - cts_balanced.rst
+   * - cts-balanced
+     - as place-d16
+     - clock tree and repair
+     - no violation at SS or FF (estimate)
+     - met at 10 ps margin (estimate)
+     - not run
+     - not run
+     - 94,512
+     - 20,166 / 57%
+     - cts_balanced.rst

@@ -1,0 +1,5 @@
+# UPPER GRID LAYERS
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of this stage (PSM-0021), so
+# they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
