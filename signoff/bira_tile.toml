@@ -35,6 +35,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched into chains after synthesis"
 
+# PORTS THE DESIGN LEAVES UNUSED
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word, and address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]",
+  "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]",
+  "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+  "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register field reaches above bit 13, so the upper data bits and the strobes of byte lanes 2 and 3 select nothing"
+
 # PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
 # Resets come from a flop on their own clock outside the tile and get a third of the core period; scan
 # ports get a fifth of the core period in func and 2 ns at the 100 MHz shift clock. The router and AXI

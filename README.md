@@ -43,14 +43,22 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the model's own tests, the store
-equivalence proof, the flow through global placement, the early sign-off run on the placed database and
-the floorplan and scan check. Other targets: `make synth`, `make floorplan`, `make place`, `make image`,
-`make power-grid`, and `python3 model/generate_cases.py` to regenerate the test cases.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the model's own tests,
+the store equivalence proof, the four-state Icarus run, the flow through placement, the early sign-off
+run on the placed database, the floorplan and scan check, and the SLVT and starting-utilization checks
+on the placed database. Each own check also runs once on its deliberate bad input and must fail there.
+
+    make signoff
+
+rebuilds the tile from a clean checkout to GDS, runs the whole sign-off command on it
+(`build/signoff/bira_tile`), then the scan shift simulation, the SLVT and utilization checks on the final
+database and the four-state run. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final`, `make image`, `make image-final`, `make power-grid`, `make scan-shift`, and
+`python3 model/generate_cases.py` to regenerate the test cases.
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with `yosys-abc` and read_slang,
-Verilator, KLayout and Python 3. `build/` holds every generated file and is not committed.
+Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated file and is not committed.
 
 ## Contents
 
@@ -74,6 +82,10 @@ Verilator, KLayout and Python 3. `build/` holds every generated file and is not 
 | `scripts/prove_store.sh` | `tests/cases/bira_fail_store_column_limit_bug.sv` (column limit compare off by one), in every CI run |
 | `scripts/check_floorplan.tcl` | a placed database with `rtr_wdata[100]` moved 5 um, and one with a cut scan input and subarray 6 turned to R0 (run by hand once) |
 | `model/test_model.py` | a copy of the model with the column limit compare changed to `>=` (run by hand once) |
+| `scripts/fourstate.sh`: Icarus, four-state, no control output unknown after reset | `tests/cases/bira_axi_slave_no_reset.sv` (`aresetn` no longer clears `axi_bvalid`), in every CI run |
+| `scripts/check_slvt.tcl`: SLVT at most 28% of cells | the same database with every second LVT cell swapped to SLVT in memory, in every CI run |
+| `scripts/check_utilization.tcl`: 50% starting utilization, 1.6:1 core | the floorplan's core made 4% taller in memory, in every CI run |
+| `scripts/scan_shift.sh`: a pattern through every stage of all 16 chains of the database | one scan link cut at run time (`SCAN_FAULT=break:5:400`), in every `make signoff`; a swapped pair and an added inverter were also caught once by hand |
 
 ## Open items and known weaknesses
 
@@ -91,7 +103,13 @@ Verilator, KLayout and Python 3. `build/` holds every generated file and is not 
 - The AXI slave raises each ready only after it has registered the valid, so a transfer is accepted at the
   third `aclk` edge, and `axi_bready` and `axi_rready` reach the next state of `axi_bvalid` and
   `axi_rvalid` through one gate.
-- The four-state Icarus run, the SLVT share script and the scan shift simulation are not in the
-  repository yet.
+- The scan shift simulation is two-state and without delays, with its own models of the scan flops, the
+  clock gate and the SRAMs (stubs that stop the run if enabled); hold on the chains is left to timing.
+  Both clocks share one shift clock there.
+- The four-state run starts both resets together from power-on, and RTL simulation hides some unknowns
+  behind an `if` or a `case` default (X-optimism). A lost reset of the AXI write-pending flag showed only
+  as a missing response, not as an unknown.
+- The utilization check recomputes the starting figure from `1_synth.odb` as the flow's floorplan step
+  does (macros counted, halos not); it would go stale if that step changed.
 - `tests/cases/bira_fail_store_column_limit_bug.sv` is a full copy of the store with one change and must be
   refreshed when the store changes.
