@@ -269,17 +269,24 @@ proc clock_port { net } {
   return ""
 }
 
+# The macro wrappers' shift_exit flops are the only plain flops, by design.
 set scan_flops 0
 set plain_flops 0
+set exit_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [string match SDFH* $master] } {
     incr scan_flops
   } elseif { [regexp {^(DFF|DHL|DLL|SDFL)} $master] } {
-    incr plain_flops
+    if { [string match "*u_sram/shift_exit*" [$inst getName]] || [string match "u_global_columns/shift_exit*" [$inst getName]] } {
+      incr exit_flops
+    } else {
+      incr plain_flops
+    }
   }
 }
-check { $plain_flops == 0 } "every flop is a scan flop ($scan_flops scan flops, $plain_flops others)"
+check { $plain_flops == 0 && $exit_flops > 0 } \
+  "every flop but the shift_exit flops is a scan flop ($scan_flops scan flops, $exit_flops shift_exit, $plain_flops others)"
 
 set stitched {}
 set chains_ok 0
