@@ -287,10 +287,7 @@ Clocks, resets, scan and clock gating
 - Signals from the ``aclk`` side to the core are levels or toggles and not single-cycle pulses, because the core does not know the ``aclk`` phase. Host writes cross as a held address, data and strobe with a request toggle, and come back as an acknowledge toggle with the response. The AXI side reads core registers directly over timed paths.
 - All resets are synchronous and active low, so that all flops can become ASAP7 scan flops (SDFH has no asynchronous reset). Datapath flops have no reset. A reset takes effect at the first rising edge of its clock at which it is sampled low. Each side clears its own handshake state on either reset, and each reset reaches the other side as a level. Both resets are held for at least two ``aclk`` cycles. What each reset alone does is given in the tile interface, section Resets.
 - Integrated clock gates sit behind the wrapper ``bira_clock_gate`` (``ICGx1_ASAP7_75t_L``) on each fail store, each spare row, the march engine, the analyzer and the repair registers. ``scan_en`` drives their test enable. Each gate enable includes ``!rst_n``, so that synchronous resets act. The fail store's gate opens for ``!rst_n``, a clear or a fail.
-- SRAM macros sit behind ``bira_sram_subarray`` and ``bira_sram_global``. Macro chip enable is forced low while ``scan_en`` is high and on the first ``clk`` edge after it falls.
-  At that edge the flops still hold shifted data, which can read as a write; a flop in each wrapper,
-  ``shift_exit``, holds the previous ``scan_en`` and is kept off the scan chains so that it has captured
-  ``scan_en`` itself.
+- SRAM macros sit behind ``bira_sram_subarray`` and ``bira_sram_global``. Macro chip enable is forced low while ``scan_en`` is high and on the first ``clk`` edge after it falls. At that edge the flops still hold shifted data, which can read as a write; a flop in each wrapper, ``shift_exit``, holds the previous ``scan_en`` and is kept off the scan chains so that it has captured ``scan_en`` itself.
 - Modes are ``func`` and ``shift``. In ``func`` the SDC holds ``scan_en`` at 0 by case analysis. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is left free and timed as an input, so that both shift and capture paths are timed and repaired for hold in the flow. Sign-off refuses an inserted enable that keeps one value in all modes, and OpenSTA passes no edge through an ICG whose test enable is held at 1.
 - Scan uses 16 chains. Core flops are stitched by location, and the ``aclk`` flops (about 110, all in the AXI slave) form a separate chain, so that no chain mixes clocks. Flops are swapped to SDFH and stitched by an odb script, because the flow's ``scan_replace`` crashes on ASAP7. With about 15,300 flops the 15 core chains hold about 1,000 flops each.
 
