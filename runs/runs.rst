@@ -4,7 +4,8 @@ Runs
 Every run below is a full-size run of ``bira_tile`` on 8 threads. Figures from placed databases use ideal
 clocks, placement parasitics, 5% OCV, 35 ps setup uncertainty and the typical-only SRAM Liberty with its
 10% derate, so they are estimates until the routed sign-off run. Hold is the ideal-clock figure at SS.
-No run has reached routing yet, so overflow and DRC counts are not measured.
+Run route-1 is the first to reach routing; no run has finished detailed routing yet, so DRC counts are
+not measured.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,13 @@ No run has reached routing yet, so overflow and DRC counts are not measured.
      - 94,512
      - 20,166 / 57%
      - cts_balanced.rst
+   * - route-1
+     - as place-d16; flow of 6e1bfec
+     - global routing and repair; detailed routing stopped in its second iteration
+     - +1.7 / 0 at global route (estimate)
+     - met at 10 ps margin (estimate)
+     - 0 after global routing
+     - 46,269 after the first detailed-route iteration
+     - about 95,400
+     - not read
+     - route_first.rst

@@ -16,26 +16,32 @@ macro pairs and the fail store between them, and the global column macro on the 
 
 ## Status
 
-Not signed off. The tile is synthesized, floorplanned and placed at full size, and a first clock tree
-has been built. Balancing the two clock trees, routing, GDS and the full sign-off run are the next work; every item not yet met stands in `signoff/pending`.
+Not signed off. The tile is synthesized, placed and given balanced clock trees at full size, and global
+routing is clean; detailed routing, GDS and the whole sign-off run are the next work (run route-1 was
+stopped in the second detailed-route iteration). Every item not yet met stands in `signoff/pending`.
+
+RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
+a review finding or a failing test, named in its commit message.
 
 | target (specification) | measured | run |
 |---|---|---|
-| setup at SS with 5% OCV, 35 ps uncertainty, `func` | +61.6 ps WNS, 0 TNS after placement, ideal clocks (estimate) | place-d16 (RTL 82e7656, flow 8d6f542) |
-| setup after the first clock tree | -5.9 ps WNS, -28.7 ps TNS, from `rst_n` into the AXI side, whose tree is 400 ps shorter (estimate) | cts-d16 |
-| hold at SS and FF, 8 ps uncertainty | +27.3 ps at SS after the first clock tree (estimate); FF not measured | cts-d16 |
-| SLVT at most 28% of cells | 17.8% of placed cells | place-d16 |
-| router port 470 ps, AXI4-Lite 1,100 ps budgets | in the SDC from `at_mean_arrival`; the early sign-off run passes sdc, constrained and exceptions | early run on place-d16 |
-| 1.6:1 rectangle, 50% starting utilization | 151.3 x 240.7 um die, 1.599:1, 50.0% at the start, 53.3% placed | place-d16 |
-| signals on M1 to M7, power on M8 and M9 | set in the flow; `scripts/check_floorplan.tcl` passes 70 of 70 items | place-d16 |
+| setup at SS with 5% OCV, 35 ps uncertainty, `func` | +1.7 ps WNS after global-route repair, both corners in one session (flow estimate); +61.6 ps after placement with ideal clocks | route-1 (RTL 82e7656, flow 6e1bfec); place-d16 |
+| hold at SS and FF, 8 ps uncertainty | met at the flow's 10 ps margin after global-route repair (estimate), with 7,567 hold buffers | cts-balanced, route-1 |
+| clock trees | `core_clk` registers 334 to 433 ps at SS (mean 366.1), `aclk` mean 366.0 after a delay chain at its pin; 205 to 287 ps at FF | cts-balanced |
+| SLVT at most 28% of cells | 16.4% of 94,512 cells after the tree (`scripts/check_slvt.tcl`) | cts-balanced |
+| router port 470 ps, AXI4-Lite 1,100 ps budgets | in the SDC from `at_mean_arrival`, read again after the tree; the early sign-off run passes sdc, constrained and exceptions | early run on place-d16 |
+| 1.6:1 rectangle, 50% starting utilization | 151.3 x 240.7 um die, 1.599:1, 50.04% at the start (`scripts/check_utilization.tcl`), 57% after the tree | place-d16, cts-balanced |
+| signals on M1 to M7, power on M8 and M9 | set in the flow; `scripts/check_floorplan.tcl` passes 70 of 70 items; global routing uses M2 to M7 with 0 overflow | place-d16, route-1 |
 | static IR drop at most 3% per rail | 2.33% at the floorplan, 0.82% placed, worst rail, 85 mW at TT fed at the bumps (OpenROAD `analyze_power_grid`, not sign-off) | place-d16 |
-| about 52,000 placed cells | 85,536 placed (87,721 synthesized) at 16 dependent entries; 87,411 at 24 | place-d16, place-d24 |
-| one line per cycle (`FIGURE line_rate`) | 1.0 | bench `workload`, commit 82e7656 |
-| clean tile test and analysis within 3,000 cycles (`FIGURE clean_test_cycles`) | 2,580 | bench `clean`, commit 82e7656 |
+| about 52,000 placed cells | 85,536 placed (87,721 synthesized) at 16 dependent entries, 94,512 after the tree; 87,411 placed at 24 | place-d16, cts-balanced, place-d24 |
+| one line per cycle (`FIGURE line_rate`) | 1.0 | bench `workload`, commit d1a353a |
+| clean tile test and analysis within 3,000 cycles (`FIGURE clean_test_cycles`) | 2,580 | bench `clean`, commit d1a353a |
 | restructured fail store equal to the reference at every port and cycle | proved, 149 s at 16 dependents | `scripts/prove_store.sh`, commit 82e7656 |
+| bench coverage of all runs, 90% of lines and of branches | passes (sign-off `coverage`, 3 of 3 items), now in CI | commit 6e1bfec |
 
-Figures from a placed database are estimates before routing, and every macro figure rests on the
-typical-only fakeram Liberty.
+Figures from a placed or globally routed database are estimates before extraction, and every macro
+figure rests on the typical-only fakeram Liberty. No routed database exists yet, so overflow after
+detailed routing, DRC and antenna counts, extracted IR drop and power are not measured.
 
 ## Building and testing
 
@@ -92,9 +98,14 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 - The tile places 85,536 cells against the planned 52,000. The fail stores (about 6,100 cells each at 16
   dependents), the column steering of the 16 subarray slices and the five-entry fail queues are the largest
   parts. Nothing is padded or removed to change the figure; it stands in `signoff/pending`.
-- CI's flow ends at placement. The first clock tree (run cts-d16) misses setup by 5.9 ps because the
-  `aclk` tree reaches its flops about 400 ps before the mean `core_clk` arrival, and it leaves 211 ps of
-  core skew. Balancing the trees, routing, GDS and the whole sign-off run come next.
+- CI's flow ends at placement. Detailed routing of the full tile took 54 minutes for its first iteration
+  on 8 threads and left 46,269 violations, mostly on M2 (run route-1); the routed database,
+  GDS and the whole sign-off run in both modes are still to come.
+- Gate-level simulation of the clock-tree netlist failed the bench run `review`: after scan shifting,
+  the first edge with `scan_en` low wrote a macro from shifted state. Commit d1a353a blocks that edge
+  with a `shift_exit` flop in each macro wrapper, kept off the chains; no gate-level run has tested it yet.
+- The 100 ps spread of the `core_clk` leaves sets most of the 7,567 hold buffers, and the router port
+  registers sit up to 50 ps after the mean arrival, close to the sign-off rule for port registers.
 - The channels are 15 um wide against about 19 um of their own logic, and the middle column 47 um against
   about 60 um, so both run dense.
 - The testbench cannot plant faults in spare-row flops, the TEST_CYCLES saturation and the ECO revision
