@@ -540,4 +540,4 @@ Each of these checks is shown to fail once on a bad input before it is trusted.
 Sign-off
 ~~~~~~~~
 
-``signoff run`` checks each revision with its configuration (``bira_tile`` and ``bira_tile_eco``). It covers the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, setup and hold in both modes at the slow and fast corners, port budgets, electrical limits, placement, routing, the grid and static IR drop, DRC and LVS. CI runs the lock, design and testbench checks, the flow through global placement, and the early run on the placed database. The figures of each run go into runs/.
+``signoff run`` checks each revision with its configuration (``bira_tile`` and ``bira_tile_eco``). It covers the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, setup and hold in both modes at the slow and fast corners, port budgets, electrical limits, placement, routing, the grid and static IR drop, DRC and LVS. CI runs the lock, design, testbench, coverage and mutant checks, the four-state run, the flow through placement, the floorplan, SLVT and utilization checks, and the early run on the placed database. The figures of each run go into runs/.
