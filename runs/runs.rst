@@ -100,3 +100,13 @@ not measured.
      - about 95,400
      - not read
      - route_first.rst
+   * - ci-d1a353a
+     - d1a353a (shift_exit flops), flow of 9f85c0b; ``make ci`` on a clean clone with an empty HOME
+     - global and detailed placement
+     - not read (the early run passes sdc, constrained, exceptions, placement)
+     - not read
+     - not run
+     - not run
+     - 85,567
+     - not read
+     - this table

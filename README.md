@@ -28,12 +28,12 @@ a review finding or a failing test, named in its commit message.
 | setup at SS with 5% OCV, 35 ps uncertainty, `func` | +1.7 ps WNS after global-route repair, both corners in one session (flow estimate); +61.6 ps after placement with ideal clocks | route-1 (RTL 82e7656, flow 6e1bfec); place-d16 |
 | hold at SS and FF, 8 ps uncertainty | met at the flow's 10 ps margin after global-route repair (estimate), with 7,567 hold buffers | cts-balanced, route-1 |
 | clock trees | `core_clk` registers 334 to 433 ps at SS (mean 366.1), `aclk` mean 366.0 after a delay chain at its pin; 205 to 287 ps at FF | cts-balanced |
-| SLVT at most 28% of cells | 16.4% of 94,512 cells after the tree (`scripts/check_slvt.tcl`) | cts-balanced |
+| SLVT at most 28% of cells | 16.4% of 94,512 cells after the tree, 17.8% of 85,567 placed at the frozen RTL (`scripts/check_slvt.tcl`) | cts-balanced, ci-d1a353a |
 | router port 470 ps, AXI4-Lite 1,100 ps budgets | in the SDC from `at_mean_arrival`, read again after the tree; the early sign-off run passes sdc, constrained and exceptions | early run on place-d16 |
 | 1.6:1 rectangle, 50% starting utilization | 151.3 x 240.7 um die, 1.599:1, 50.04% at the start (`scripts/check_utilization.tcl`), 57% after the tree | place-d16, cts-balanced |
 | signals on M1 to M7, power on M8 and M9 | set in the flow; `scripts/check_floorplan.tcl` passes 70 of 70 items; global routing uses M2 to M7 with 0 overflow | place-d16, route-1 |
 | static IR drop at most 3% per rail | 2.33% at the floorplan, 0.82% placed, worst rail, 85 mW at TT fed at the bumps (OpenROAD `analyze_power_grid`, not sign-off) | place-d16 |
-| about 52,000 placed cells | 85,536 placed (87,721 synthesized) at 16 dependent entries, 94,512 after the tree; 87,411 placed at 24 | place-d16, cts-balanced, place-d24 |
+| about 52,000 placed cells | 85,567 placed at the frozen RTL; 85,536 placed (87,721 synthesized) before the shift_exit flops, 94,512 after the tree; 87,411 placed at 24 dependent entries | ci-d1a353a, place-d16, cts-balanced, place-d24 |
 | one line per cycle (`FIGURE line_rate`) | 1.0 | bench `workload`, commit d1a353a |
 | clean tile test and analysis within 3,000 cycles (`FIGURE clean_test_cycles`) | 2,580 | bench `clean`, commit d1a353a |
 | restructured fail store equal to the reference at every port and cycle | proved, 149 s at 16 dependents | `scripts/prove_store.sh`, commit 82e7656 |
