@@ -56,8 +56,19 @@ M2 (16,410 end-of-line keep-out, 5,878 recheck, 4,015 shorts) and M3::
     eolKeepOut           0  16410      0   2303      0    920      0     72      0      9      0      0
     Total wire length = 857564 um.
 
-The second iteration ran at about 7 minutes for each tenth of the die. The run was stopped there, so
-no routed database, GDS or sign-off run exists yet.
+The second iteration took 72 minutes (peak 33.8 GB) and brought the count down to 8,349, still led by
+M2 end-of-line keep-out (3,390) and M3 spacing (1,113)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0    146      0     63      0     11      0      1
+    EOL                  0    701      0    175      0     76      0      1      0      0      0
+    Metal Spacing       82    180      0   1113      0     93      0      9      0      2      0
+    Recheck             16    236      0    229      0     35      0      0      0      0      0
+    Short                0    447     11    310      1     72      0      4      0      1      0
+    eolKeepOut           0   3390      0    576      0    361      0      6      0      0      0
+    Total wire length = 854781 um.
+
+The run was stopped in its third iteration, so no routed database, GDS or sign-off run exists yet.
 
 Stage runtimes
 --------------
@@ -85,9 +96,9 @@ From the flow's logs, 8 threads (synthesis to placement from run place-d16):
    * - global routing and repair (5_1)
      - 1,665
      - 3,312
-   * - detailed routing (5_2), first iteration
-     - 3,242
-     - 30,524
+   * - detailed routing (5_2), first two iterations
+     - 7,594
+     - 33,807
 
 Next
 ----

@@ -92,11 +92,11 @@ not measured.
      - cts_balanced.rst
    * - route-1
      - as place-d16; flow of 6e1bfec
-     - global routing and repair; detailed routing stopped in its second iteration
+     - global routing and repair; detailed routing stopped in its third iteration
      - +1.7 / 0 at global route (estimate)
      - met at 10 ps margin (estimate)
      - 0 after global routing
-     - 46,269 after the first detailed-route iteration
+     - 46,269 after the first detailed-route iteration, 8,349 after the second
      - about 95,400
      - not read
      - route_first.rst
