@@ -483,6 +483,96 @@ def dependent_row():
     return Case("dependent_row", faults, [1, 1, 1, 1], [0, 0, 0, 0], registers)
 
 
+def late_entries():
+    faults = FaultMap()
+
+    # Domain 0: the 24th leader is a single fail, and a must-repair row keeps failing after it
+    faults.wordline(subarray(0, 0), 5, 1)
+    for index in range(4):
+        faults.cell(subarray(0, index), 100, 2 * index + 1, 1)
+    for position in range(19):
+        index = (position + 1) % 4
+        faults.cell(subarray(0, index), 10 + 8 * position, 10 + position // 4, 1)
+
+    # Domain 1: the tenth leader's row holds ten fails and one more on a must-repair column
+    for row in range(10, 14):
+        faults.cell(subarray(1, 0), row, 5, 1)
+    faults.wordline(subarray(1, 0), 15, 1, columns=[column for column in range(32) if column != 5])
+    for position in range(7):
+        faults.cell(subarray(1, 1 + position % 3), 20 + position, 1 + position, 1)
+    for column in (5,) + tuple(range(20, 30)):
+        faults.cell(subarray(1, 0), 50, column, 1)
+
+    # Domain 2: six must-repair rows, the fifth in two subarrays
+    for index, row in ((0, 10), (1, 20), (2, 30), (3, 40), (2, 50), (3, 50), (0, 60)):
+        faults.wordline(subarray(2, index), row, 1)
+
+    # Domain 3: six global-sparse rows, the heaviest in the sixth table position
+    cells = (
+        (0, 100, 1), (1, 100, 1), (2, 110, 1), (3, 110, 1),
+        (0, 120, 2), (2, 120, 2), (1, 130, 2), (3, 130, 2),
+        (0, 140, 3), (0, 140, 4), (1, 140, 3), (1, 140, 4),
+        (2, 150, 3), (2, 150, 4), (2, 150, 5), (3, 150, 3), (3, 150, 4), (3, 150, 5),
+    )
+    for index, row, column in cells:
+        faults.cell(subarray(3, index), row, column, 1)
+
+    registers = {
+        "LOCAL_ROW[0]": 0x105,
+        "GLOBAL_ROW[0][0]": 0x164,
+        "GLOBAL_ROW[0][1]": 0,
+        "LOCAL_ROW[4]": 0x10F,
+        "LOCAL_COLUMN[4]": 0x3425,
+        "GLOBAL_ROW[1][0]": 0x132,
+        "GLOBAL_COLUMN[1][0]": 0x95,
+        "GLOBAL_COLUMN[1][7]": 0x9C,
+        "LOCAL_ROW[8]": 0x10A,
+        "LOCAL_ROW[11]": 0x128,
+        "GLOBAL_ROW[2][0]": 0x132,
+        "GLOBAL_ROW[2][1]": 0x13C,
+        "GLOBAL_ROW[3][0]": 0x196,
+        "GLOBAL_ROW[3][1]": 0x18C,
+    }
+    return Case("late_entries", faults, [1, 1, 1, 1], [0, 0, 0, 0], registers)
+
+
+def full_dependents():
+    faults = FaultMap()
+
+    # Domain 0: four rows of five fill all sixteen dependents before the first repeat
+    for index in range(4):
+        for column in range(5):
+            faults.cell(subarray(0, index), 30 + index, column, 1)
+
+    # Domain 1: the same with one dependent left free
+    for index in range(4):
+        for column in range(5 if index < 3 else 4):
+            faults.cell(subarray(1, index), 30 + index, 8 + column, 1)
+
+    # Domain 2: columns at the column limit and two rows, sixteen dependents
+    for index in range(2):
+        for column in (3, 7):
+            for row in range(40, 43):
+                faults.cell(subarray(2, index), row + 4 * column, column, 1)
+    for index in (2, 3):
+        for column in range(10, 15):
+            faults.cell(subarray(2, index), 60 + index, column, 1)
+
+    # Domain 3: two rows of five in each of two subarrays
+    for index, row in ((0, 70), (0, 71), (1, 72), (1, 73)):
+        for column in range(5):
+            faults.cell(subarray(3, index), row, 2 * column + row % 2, 1)
+
+    registers = {
+        "LOCAL_ROW[0]": 0x11E,
+        "LOCAL_ROW[3]": 0x121,
+        "LOCAL_ROW[7]": 0x121,
+        "LOCAL_COLUMN[8]": 0x2723,
+        "LOCAL_ROW[11]": 0x13F,
+    }
+    return Case("full_dependents", faults, [1, 1, 1, 1], [0, 0, 0, 0], registers)
+
+
 CASES = (
     clean,
     single_cells,
@@ -498,6 +588,8 @@ CASES = (
     dependent_column,
     multi_subarray_row,
     dependent_row,
+    late_entries,
+    full_dependents,
 )
 
 
