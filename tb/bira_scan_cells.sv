@@ -36,6 +36,35 @@ module SDFHx3_ASAP7_75t_R (
     QN <= !(SE ? SI : D);
 endmodule
 
+// PLAIN FLOPS
+// The macro wrappers' shift_exit flops stay off the chains as DFFHQN.
+module DFFHQNx1_ASAP7_75t_R (
+  output logic QN,
+  input  logic D,
+  input  logic CLK
+);
+  always_ff @(posedge CLK)
+    QN <= !D;
+endmodule
+
+module DFFHQNx2_ASAP7_75t_R (
+  output logic QN,
+  input  logic D,
+  input  logic CLK
+);
+  always_ff @(posedge CLK)
+    QN <= !D;
+endmodule
+
+module DFFHQNx3_ASAP7_75t_R (
+  output logic QN,
+  input  logic D,
+  input  logic CLK
+);
+  always_ff @(posedge CLK)
+    QN <= !D;
+endmodule
+
 // CLOCK GATE
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
