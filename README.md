@@ -109,11 +109,11 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
   registers sit up to 50 ps after the mean arrival, close to the sign-off rule for port registers.
 - The channels are 15 um wide against about 19 um of their own logic, and the middle column 47 um against
   about 60 um, so both run dense.
-- Five mutants of the sign-off draw survive the bench (28 of 30 and 17 of 20 caught, above the bars of
-  26 and 14): a stuck `global_row[23]` and a stuck `accepted` in the fail store's entry update
-  (`bira_fail_store.sv` line 234), the store clock gate's input inverted, and two stuck compares of the
-  analyzer's row table (`i < table_count`, `table_count == i`). Each still needs a test that catches
-  it; an inverted clock at a gate shows only as a half-cycle shift, which a zero-delay run does not see.
+- One mutant of the sign-off draw survives the bench (29 of 30 and 20 of 20 caught): the fail store's
+  clock gate with its clock input inverted, which only moves the store's updates by half a cycle and
+  cannot be seen in zero-delay simulation. The cases `late_entries` and `full_dependents` were added
+  for four others (a refused fail behind the 24th leading entry, a row at its limit in the tenth entry,
+  analyzer table positions 4 and 5, a full dependent store).
 - The testbench cannot plant faults in spare-row flops, the TEST_CYCLES saturation and the ECO revision
   field are not exercised, and the ANALYZING status bit is never caught by a poll. No case separates the
   two readings of the global-sparse flag on line entries or of "not covered" in the analyzer's step 3.
