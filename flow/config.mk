@@ -63,6 +63,9 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place_post.tcl
 
 # CLOCK TREE
+# An SLVT BUFx12 tree spread the core_clk registers over 61 ps with 13 of them beyond 30 ps of the mean,
+# where the default BUFx24 tree spread them over 84 ps with 374 beyond.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl

@@ -101,3 +101,46 @@ inputs (218), so the 100 ps spread of the leaves, not the SRAMs, sets most of th
      - -5.9 ps setup at SS
      - -21.7 ps setup at SS
      - no violation at either corner
+
+Trials for the next tree
+------------------------
+
+Most of the hold buffers come from the spread of the leaves, so four more trees were built on the same
+copy of ``3_place.odb`` (M5 clock wires, SRAM pins off, 3 threads each) and read the same way, without
+the ``aclk`` chain or repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``core_clk`` registers at SS (ps)
+     - Beyond 30 ps of the mean
+     - Clock buffers
+   * - BUFx24 (the builder's choice, as in cts-balanced)
+     - 334 to 418, mean 366
+     - 374
+     - not counted
+   * - BUFx24, clusters of 10 within 20 um
+     - 323 to 410, mean 367
+     - 206
+     - 1,947
+   * - BUFx12 LVT
+     - 308 to 382, mean 348
+     - 244
+     - 1,776
+   * - BUFx12 LVT, clusters of 10 within 20 um
+     - 316 to 396, mean 351
+     - 1,177
+     - 1,946
+   * - BUFx12 SLVT, clusters of 10 within 20 um
+     - 277 to 347, mean 310
+     - 27
+     - 1,947
+   * - BUFx12 SLVT
+     - 286 to 347, mean 314
+     - 13
+     - 1,753
+
+The SLVT BUFx12 tree is now the flow's (``CTS_BUF_LIST``): 61 ps of spread against 84 and 52 ps less
+insertion delay, for about 1,750 SLVT buffers (under 2% of the cells). It has not yet been built in a
+flow run with repair, so its hold-buffer count is still to be measured.
