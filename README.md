@@ -105,8 +105,10 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 - Gate-level simulation of the clock-tree netlist failed the bench run `review`: after scan shifting,
   the first edge with `scan_en` low wrote a macro from shifted state. Commit d1a353a blocks that edge
   with a `shift_exit` flop in each macro wrapper, kept off the chains; no gate-level run has tested it yet.
-- The 100 ps spread of the `core_clk` leaves sets most of the 7,567 hold buffers, and the router port
-  registers sit up to 50 ps after the mean arrival, close to the sign-off rule for port registers.
+- The 100 ps spread of the `core_clk` leaves set most of the 7,567 hold buffers of run route-1, and the
+  router port registers sat up to 50 ps after the mean arrival, close to the sign-off rule for port
+  registers. The flow now builds the tree from SLVT BUFx12, which spread the registers over 61 ps in a
+  trial on the placed tile (`runs/cts_balanced.rst`); no flow run has used it yet.
 - The channels are 15 um wide against about 19 um of their own logic, and the middle column 47 um against
   about 60 um, so both run dense.
 - One mutant of the sign-off draw survives the bench (29 of 30 and 20 of 20 caught): the fail store's
