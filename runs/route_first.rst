@@ -68,7 +68,26 @@ M2 end-of-line keep-out (3,390) and M3 spacing (1,113)::
     eolKeepOut           0   3390      0    576      0    361      0      6      0      0      0
     Total wire length = 854781 um.
 
-The run was stopped in its third iteration, so no routed database, GDS or sign-off run exists yet.
+The third iteration took 57 minutes and ended at 6,729, with M2 end-of-line keep-out (2,895) and M3
+spacing (897) still leading::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     V6
+    CutSpcTbl            0      0      0      0    123      0     52      0      3      1
+    EOL                  0    616      0    118      0     47      0      4      0      0
+    Metal Spacing       61    145      0    897      0     48      0      8      0      0
+    Recheck             11    218      0    187      0     27      0      0      0      0
+    Short                0    345      5    241      0     55      0      4      0      0
+    eolKeepOut           0   2895      0    389      0    210      0     18      0      0
+
+The run was stopped at the start of its fourth iteration: at about a fifth fewer violations an hour it
+would not have converged in the time left, and the RTL had moved on (commit d1a353a). No routed
+database, GDS or sign-off run exists yet.
+
+The M2 keep-out count falls slowly from iteration to iteration, which points at pin access between
+neighbouring cell pins rather than at congestion. The router's own issue tracker describes the same
+pattern on ASAP7 M2 (access points clustered so that their M2 stubs break the end-of-line keep-out), and
+the first DRC report by location comes only at the fifth iteration, so the next run should read the
+violation markers of an early iteration by region before anything is changed.
 
 Stage runtimes
 --------------
@@ -96,8 +115,8 @@ From the flow's logs, 8 threads (synthesis to placement from run place-d16):
    * - global routing and repair (5_1)
      - 1,665
      - 3,312
-   * - detailed routing (5_2), first two iterations
-     - 7,594
+   * - detailed routing (5_2), first three iterations
+     - 11,034
      - 33,807
 
 Next

@@ -92,11 +92,11 @@ not measured.
      - cts_balanced.rst
    * - route-1
      - as place-d16; flow of 6e1bfec
-     - global routing and repair; detailed routing stopped in its third iteration
+     - global routing and repair; detailed routing stopped after three iterations
      - +1.7 / 0 at global route (estimate)
      - met at 10 ps margin (estimate)
      - 0 after global routing
-     - 46,269 after the first detailed-route iteration, 8,349 after the second
+     - 46,269, 8,349 and 6,729 after the first three detailed-route iterations
      - about 95,400
      - not read
      - route_first.rst

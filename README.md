@@ -18,7 +18,7 @@ macro pairs and the fail store between them, and the global column macro on the 
 
 Not signed off. The tile is synthesized, placed and given balanced clock trees at full size, and global
 routing is clean; detailed routing, GDS and the whole sign-off run are the next work (run route-1 was
-stopped in the third detailed-route iteration, at 8,349 violations). Every item not yet met stands in `signoff/pending`.
+stopped after three detailed-route iterations, at 6,729 violations). Every item not yet met stands in `signoff/pending`.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit message.
@@ -98,9 +98,9 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 - The tile places 85,536 cells against the planned 52,000. The fail stores (about 6,100 cells each at 16
   dependents), the column steering of the 16 subarray slices and the five-entry fail queues are the largest
   parts. Nothing is padded or removed to change the figure; it stands in `signoff/pending`.
-- CI's flow ends at placement. Detailed routing of the full tile took 54 and 72 minutes for its first
-  two iterations on 8 threads and left 46,269 and then 8,349 violations, mostly on M2 (run route-1); the
-  routed database,
+- CI's flow ends at placement. Detailed routing of the full tile took 54, 72 and 57 minutes for its
+  first three iterations on 8 threads and left 46,269, 8,349 and 6,729 violations, mostly M2 end-of-line
+  keep-out (run route-1); the routed database,
   GDS and the whole sign-off run in both modes are still to come.
 - Gate-level simulation of the clock-tree netlist failed the bench run `review`: after scan shifting,
   the first edge with `scan_en` low wrote a macro from shifted state. Commit d1a353a blocks that edge
