@@ -144,3 +144,24 @@ the ``aclk`` chain or repair:
 The SLVT BUFx12 tree is now the flow's (``CTS_BUF_LIST``): 61 ps of spread against 84 and 52 ps less
 insertion delay, for about 1,750 SLVT buffers (under 2% of the cells). It has not yet been built in a
 flow run with repair, so its hold-buffer count is still to be measured.
+
+Run cts-slvt
+------------
+
+``make cts`` from synthesis on the frozen RTL (commit d1a353a, with the ``shift_exit`` flops) and the
+flow of commit 75a1d59, 8 threads. Its placed database is bit for bit the one of the clean-clone CI run
+ci-d1a353a. The tree took 781 s (peak 2.1 GB)::
+
+    clock balance: 6 cells, axi_clk mean 315.8 against 315.1
+    clock latency: core_clk at slow, 13789 registers, mean 315.1, from 282.7 to 366.6, 0 beyond 5% of the period
+    clock latency: core_clk at fast, 13789 registers, mean 200.2, from 180.1 to 245.9, 0 beyond 5% of the period
+    clock latency: axi_clk at slow, 112 registers, mean 315.8, from 313.3 to 320.1, 0 beyond 5% of the period
+    clock latency: axi_clk at fast, 112 registers, mean 178.3, from 175.8 to 182.1, 0 beyond 5% of the period
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 1916 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4700 hold buffers.
+
+Against run cts-balanced: 52 ps less insertion delay at SS, 1,916 hold endpoints instead of 2,250,
+4,700 hold buffers instead of 6,722, and 93,088 cells (SLVT 18.8%) instead of 94,512 (16.4%). The
+SRAM clock pins on their leaves stretch the top of the spread from 347 ps in the trial to 367 ps. At FF
+``aclk`` now arrives 22 ps ahead of the core mean. This database is where the next routing run starts.

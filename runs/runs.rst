@@ -110,3 +110,13 @@ not measured.
      - 85,567
      - not read
      - this table
+   * - cts-slvt
+     - d1a353a, flow of 75a1d59
+     - synthesis to clock tree and repair
+     - no violation after repair (estimate)
+     - met at 10 ps margin (estimate), 4,700 hold buffers
+     - not run
+     - not run
+     - 93,088
+     - not read
+     - cts_balanced.rst

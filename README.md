@@ -16,9 +16,10 @@ macro pairs and the fail store between them, and the global column macro on the 
 
 ## Status
 
-Not signed off. The tile is synthesized, placed and given balanced clock trees at full size, and global
-routing is clean; detailed routing, GDS and the whole sign-off run are the next work (run route-1 was
-stopped after three detailed-route iterations, at 6,729 violations). Every item not yet met stands in `signoff/pending`.
+Not signed off. The tile is synthesized, placed and given balanced clock trees at full size (run cts-
+slvt on the frozen RTL), and global routing of the previous tree was clean; detailed routing, GDS and
+the whole sign-off run are the next work (run route-1 was stopped after three detailed-route iterations,
+at 6,729 violations). Every item not yet met stands in `signoff/pending`.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit message.
@@ -26,14 +27,14 @@ a review finding or a failing test, named in its commit message.
 | target (specification) | measured | run |
 |---|---|---|
 | setup at SS with 5% OCV, 35 ps uncertainty, `func` | +1.7 ps WNS after global-route repair, both corners in one session (flow estimate); +61.6 ps after placement with ideal clocks | route-1 (RTL 82e7656, flow 6e1bfec); place-d16 |
-| hold at SS and FF, 8 ps uncertainty | met at the flow's 10 ps margin after global-route repair (estimate), with 7,567 hold buffers | cts-balanced, route-1 |
-| clock trees | `core_clk` registers 334 to 433 ps at SS (mean 366.1), `aclk` mean 366.0 after a delay chain at its pin; 205 to 287 ps at FF | cts-balanced |
-| SLVT at most 28% of cells | 16.4% of 94,512 cells after the tree, 17.8% of 85,567 placed at the frozen RTL (`scripts/check_slvt.tcl`) | cts-balanced, ci-d1a353a |
+| hold at SS and FF, 8 ps uncertainty | met at the flow's 10 ps margin after the tree with 4,700 hold buffers (estimate); route-1 needed 7,567 with the older tree | cts-slvt (RTL d1a353a, flow 75a1d59), route-1 |
+| clock trees | SLVT BUFx12 tree: `core_clk` registers 283 to 367 ps at SS (mean 315.1), `aclk` mean 315.8 after a delay chain at its pin; 180 to 246 ps at FF | cts-slvt |
+| SLVT at most 28% of cells | 18.8% of 93,088 cells after the tree, 17.8% of 85,567 placed at the frozen RTL (`scripts/check_slvt.tcl`) | cts-slvt, ci-d1a353a |
 | router port 470 ps, AXI4-Lite 1,100 ps budgets | in the SDC from `at_mean_arrival`, read again after the tree; the early sign-off run passes sdc, constrained and exceptions | early run on place-d16 |
 | 1.6:1 rectangle, 50% starting utilization | 151.3 x 240.7 um die, 1.599:1, 50.04% at the start (`scripts/check_utilization.tcl`), 57% after the tree | place-d16, cts-balanced |
 | signals on M1 to M7, power on M8 and M9 | set in the flow; `scripts/check_floorplan.tcl` passes 70 of 70 items; global routing uses M2 to M7 with 0 overflow | place-d16, route-1 |
 | static IR drop at most 3% per rail | 2.33% at the floorplan, 0.82% placed, worst rail, 85 mW at TT fed at the bumps (OpenROAD `analyze_power_grid`, not sign-off) | place-d16 |
-| about 52,000 placed cells | 85,567 placed at the frozen RTL; 85,536 placed (87,721 synthesized) before the shift_exit flops, 94,512 after the tree; 87,411 placed at 24 dependent entries | ci-d1a353a, place-d16, cts-balanced, place-d24 |
+| about 52,000 placed cells | 85,567 placed at the frozen RTL, 93,088 after the tree; 85,536 placed (87,721 synthesized) before the shift_exit flops; 87,411 placed at 24 dependent entries | ci-d1a353a, cts-slvt, place-d16, place-d24 |
 | one line per cycle (`FIGURE line_rate`) | 1.0 | bench `workload`, commit d1a353a |
 | clean tile test and analysis within 3,000 cycles (`FIGURE clean_test_cycles`) | 2,580 | bench `clean`, commit d1a353a |
 | restructured fail store equal to the reference at every port and cycle | proved, 149 s at 16 dependents | `scripts/prove_store.sh`, commit 82e7656 |
@@ -107,8 +108,8 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
   with a `shift_exit` flop in each macro wrapper, kept off the chains; no gate-level run has tested it yet.
 - The 100 ps spread of the `core_clk` leaves set most of the 7,567 hold buffers of run route-1, and the
   router port registers sat up to 50 ps after the mean arrival, close to the sign-off rule for port
-  registers. The flow now builds the tree from SLVT BUFx12, which spread the registers over 61 ps in a
-  trial on the placed tile (`runs/cts_balanced.rst`); no flow run has used it yet.
+  registers. The flow now builds the tree from SLVT BUFx12 (run cts-slvt: registers over 84 ps with the
+  SRAMs hung on, 4,700 hold buffers); the port registers of that tree have not been measured yet.
 - The channels are 15 um wide against about 19 um of their own logic, and the middle column 47 um against
   about 60 um, so both run dense.
 - One mutant of the sign-off draw survives the bench (29 of 30 and 20 of 20 caught): the fail store's
