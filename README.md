@@ -16,10 +16,10 @@ macro pairs and the fail store between them, and the global column macro on the 
 
 ## Status
 
-Not signed off. The tile is synthesized, placed and given balanced clock trees at full size (run cts-
-slvt on the frozen RTL), and global routing of the previous tree was clean; detailed routing, GDS and
-the whole sign-off run are the next work (run route-1 was stopped after three detailed-route iterations,
-at 6,729 violations). Every item not yet met stands in `signoff/pending`.
+Not signed off. The tile is synthesized, placed and given balanced clock trees at full size (run
+cts-slvt on the frozen RTL), and global routing of the previous tree was clean; detailed routing, GDS
+and the whole sign-off run are the next work (run route-1 was stopped after three detailed-route
+iterations, at 6,729 violations). Every item not yet met stands in `signoff/pending`.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit message.
