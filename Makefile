@@ -6,6 +6,9 @@ BUILD     := build/$(DESIGN)
 RESULTS   := $(BUILD)/results/asap7/$(DESIGN)/base
 REPORTS   := $(BUILD)/reports/asap7/$(DESIGN)/base
 THREADS   := 8
+# Routing and finishing run alone on the machine's 15 cores, so they get more threads. Both counts are
+# fixed, so that a run repeats exactly.
+ROUTE_THREADS := 12
 OPENROAD  := openroad -no_init -exit -threads $(THREADS)
 
 # FLOW
@@ -17,11 +20,15 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: synth floorplan place cts route final
-synth floorplan place cts route:
+synth floorplan place cts:
 	$(ORFS) $@
 
-final:
-	$(ORFS) finish
+# Each stage first brings the one before it up to date at the pinned THREADS.
+route: cts
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) route
+
+final: route
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
 # One ORFS step or target, such as orfs-do-2_2_floorplan_macro
 orfs-%:
@@ -84,7 +91,7 @@ scan-shift:
 # SIGN-OFF
 # The tile from a clean checkout to GDS, the whole sign-off run, and the project's own checks on the result.
 .PHONY: signoff
-signoff: final
+signoff: final power-sources
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory scan-shift check-targets fourstate TARGET_ODB=$(RESULTS)/6_final.odb \
 	  SCAN_ODB=$(RESULTS)/6_final.odb
