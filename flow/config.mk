@@ -78,4 +78,6 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # FINISH
+# A timing ECO on the routed database, by threshold-voltage swaps only, before the final report.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco_route.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_pre.tcl
