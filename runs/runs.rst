@@ -1,11 +1,11 @@
 Runs
 ====
 
-Every run below is a full-size run of ``bira_tile`` on 8 threads. Figures from placed databases use ideal
-clocks, placement parasitics, 5% OCV, 35 ps setup uncertainty and the typical-only SRAM Liberty with its
-10% derate, so they are estimates until the routed sign-off run. Hold is the ideal-clock figure at SS.
-Run route-1 is the first to reach routing; no run has finished detailed routing yet, so DRC counts are
-not measured.
+Every run below is a full-size run of ``bira_tile``, on 8 threads up to the clock tree; routing and
+finishing run on 12 threads from run route-2 on. Figures from placed databases use ideal clocks,
+placement parasitics, 5% OCV, 35 ps setup uncertainty and the typical-only SRAM Liberty with its 10%
+derate, so they are estimates. Hold is the ideal-clock figure at SS for placed runs. Runs route-2 and
+route-2-eco are routed and carry the whole sign-off run's figures (extracted, per mode and corner).
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +120,23 @@ not measured.
      - 93,088
      - not read
      - cts_balanced.rst
+   * - route-2
+     - d1a353a, flow of fdd87f4, from an empty build folder
+     - GDS; whole sign-off run
+     - -10.6 / -15.3 at SS (sign-off; TNS from the flow's extraction)
+     - +2.4 at FF (sign-off)
+     - 0 after global routing
+     - 0 router violations after 5 iterations; sign-off deck 0
+     - 93,813
+     - 13,246 / 55.8%
+     - route_full.rst
+   * - route-2-eco
+     - d1a353a, flow of a74dee3; route-2's routed database
+     - threshold-voltage ECO, GDS; whole sign-off run
+     - +14.4 / 0 at SS (sign-off)
+     - +2.4 at FF (sign-off)
+     - as route-2
+     - 0 router violations; sign-off deck 0
+     - 93,813
+     - 13,246 / 55.8%
+     - route_full.rst

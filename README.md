@@ -9,40 +9,50 @@ and global spare rows and columns. The host starts the test, reads the result an
 fuses over an AXI4-Lite slave on the east edge. A second revision, `bira_tile_eco`, will carry the
 must-repair ECO on the same layout.
 
-![placed tile](runs/bira_tile_place.png)
+![routed tile](runs/bira_tile_route.png)
 
-The picture shows the placed tile: four domain bands stacked south to north, each with two face-to-face
-macro pairs and the fail store between them, and the global column macro on the east edge.
+The picture shows the routed tile (run route-2): four domain bands stacked south to north, each with two
+face-to-face macro pairs and the fail store between them, and the global column macro on the east edge.
+The placed tile is in `runs/bira_tile_place.png`.
 
 ## Status
 
-Not signed off. The tile is synthesized, placed and given balanced clock trees at full size (run
-cts-slvt on the frozen RTL), and global routing of the previous tree was clean; detailed routing, GDS
-and the whole sign-off run are the next work (run route-1 was stopped after three detailed-route
-iterations, at 6,729 violations). Every item not yet met stands in `signoff/pending`.
+Not signed off. The tile is routed at full size with 0 detailed-route violations, written to GDS, and
+judged by a whole sign-off run in both modes and all three corners: run route-2 (RTL d1a353a, flow of
+commit fdd87f4) and run route-2-eco (the same routed database through the timing ECO of commit a74dee3),
+recorded in `runs/route_full.rst`. The run on route-2-eco ends SIGNOFF OPEN: 27 checks pass, and the two
+that fail stand in `signoff/pending`: 32 data pins over the 320 ps slew limit at SS, and 13 clock pins
+over the kit's 60 ps clock-pin slew at TT. Both need wire changes, and the ECO that changes wires did not
+route; the next attempt fixes them before detailed routing. The size row (93,813 cells against about
+52,000) stays in the pending list as well.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit message.
 
 | target (specification) | measured | run |
 |---|---|---|
-| setup at SS with 5% OCV, 35 ps uncertainty, `func` | +1.7 ps WNS after global-route repair, both corners in one session (flow estimate); +61.6 ps after placement with ideal clocks | route-1 (RTL 82e7656, flow 6e1bfec); place-d16 |
-| hold at SS and FF, 8 ps uncertainty | met at the flow's 10 ps margin after the tree with 4,700 hold buffers (estimate); route-1 needed 7,567 with the older tree | cts-slvt (RTL d1a353a, flow 75a1d59), route-1 |
-| clock trees | SLVT BUFx12 tree: `core_clk` registers 283 to 367 ps at SS (mean 315.1), `aclk` mean 315.8 after a delay chain at its pin; 180 to 246 ps at FF | cts-slvt |
-| SLVT at most 28% of cells | 18.8% of 93,088 cells after the tree, 17.8% of 85,567 placed at the frozen RTL (`scripts/check_slvt.tcl`) | cts-slvt, ci-d1a353a |
-| router port 470 ps, AXI4-Lite 1,100 ps budgets | in the SDC from `at_mean_arrival`, read again after the tree; the early sign-off run passes sdc, constrained and exceptions | early run on place-d16 |
-| 1.6:1 rectangle, 50% starting utilization | 151.3 x 240.7 um die, 1.599:1, 50.04% at the start (`scripts/check_utilization.tcl`), 57% after the tree | place-d16, cts-balanced |
-| signals on M1 to M7, power on M8 and M9 | set in the flow; `scripts/check_floorplan.tcl` passes 70 of 70 items; global routing uses M2 to M7 with 0 overflow | place-d16, route-1 |
-| static IR drop at most 3% per rail | 2.33% at the floorplan, 0.82% placed, worst rail, 85 mW at TT fed at the bumps (OpenROAD `analyze_power_grid`, not sign-off) | place-d16 |
-| about 52,000 placed cells | 85,567 placed at the frozen RTL, 93,088 after the tree; 85,536 placed (87,721 synthesized) before the shift_exit flops; 87,411 placed at 24 dependent entries | ci-d1a353a, cts-slvt, place-d16, place-d24 |
+| setup at SS with 5% OCV, 35 ps uncertainty | `func` SS / TT / FF: +14.4 / +242.2 / +309.4 ps; `shift`: +7,240 / +7,400 / +7,485 ps (sign-off, extracted); route-2 before the ECO read -10.6 ps at SS | route-2-eco; route-2 |
+| hold at SS and FF, 8 ps uncertainty | `func` and `shift` alike: +21.5 ps at SS, +11.7 at TT, +2.4 at FF (sign-off, both modes) | route-2-eco |
+| clock trees, port registers (kit rule: 5% of the period) | `core_clk` port registers within 46.4 ps of the mean at SS (limit 58.8 ps), `axi_clk` within 3.0 ps; clock-pin slew at TT: 13 of 13,901 pins over 60 ps, worst 76.6 ps (open) | route-2-eco |
+| slew 320 ps at SS | 32 pins over at SS, worst 360.7 ps; none at TT and FF (worst 317.5 and 317.7 ps) (open) | route-2-eco |
+| SLVT at most 28% of cells | 18.68% of 93,813 cells in the final database (`scripts/check_slvt.tcl`) | route-2-eco |
+| 1.6:1 rectangle, 50% starting utilization | 151.285 x 240.760 um die (36,423 um2), core 149.094 x 238.410 um (35,546 um2), 1.599:1, 50.05% at the start (`scripts/check_utilization.tcl`); 55.8% in sign-off's count of the routed tile (cells 13,246 um2, macros 6,352 um2) | route-2 |
+| signals on M1 to M7, power on M8 and M9 | 0 global-route overflow (M2 40.0%, M3 52.1%); 0 detailed-route violations after 5 iterations; 0 nets above M7; `scripts/check_floorplan.tcl` 70 of 70 items on the placed database | route-2 |
+| DRC, LVS, antenna | sign-off deck: 0 violations on 80 of the die's 400 windows (57,051 markers in 18 rules that stock blocks also break, not judged); LVS by tracing metal and vias to the pins (the kit has no LVS deck): 0 shorts, 0 opens; antennas: the kit has no antenna rules, the flow's check found 0 | route-2-eco |
+| static IR drop at most 3% per rail | VSS 1.36% (9.51 mV), VDD 1.28% (8.95 mV) (sign-off, fed at the bump points) | route-2-eco |
+| power | 90.9 mW at TT on the bench run `workload`, 66.8 mW of it the macros' Liberty figures, 2.6 mW leakage | route-2-eco |
+| about 52,000 placed cells | 93,813 in the routed tile; 85,567 placed at the frozen RTL (open, in `signoff/pending`) | route-2, ci-d1a353a |
 | one line per cycle (`FIGURE line_rate`) | 1.0 | bench `workload`, commit d1a353a |
 | clean tile test and analysis within 3,000 cycles (`FIGURE clean_test_cycles`) | 2,580 | bench `clean`, commit d1a353a |
 | restructured fail store equal to the reference at every port and cycle | proved, 149 s at 16 dependents | `scripts/prove_store.sh`, commit 82e7656 |
-| bench coverage of all runs, 90% of lines and of branches | passes (sign-off `coverage`, 3 of 3 items), now in CI | commit 6e1bfec |
+| bench coverage of all runs, 90% of lines and of branches | 98.9% of lines, 98.7% of branches (sign-off `coverage`), in CI | route-2 |
+| gate-level simulation of the routed netlist | 11 bench runs from 4 starts each pass on the synthesized and on the final netlist (sign-off `gatesim`, 22 of 22) | route-2-eco |
+| scan: 16 chains flushed through every stage | 16 of 16 chains, 13,884 scan flops, 1,902 shifts each (`scripts/scan_shift.sh` on `6_final.odb`) | route-2-eco |
 
-Figures from a placed or globally routed database are estimates before extraction, and every macro
-figure rests on the typical-only fakeram Liberty. No routed database exists yet, so overflow after
-detailed routing, DRC and antenna counts, extracted IR drop and power are not measured.
+Stage runtimes (route-2, from the flow's logs): synthesis 4.0 min, floorplan 1.0 min, placement 8.6 min,
+clock trees 6.5 min (8 threads); global routing 12.3 min, detailed routing 77.2 min, finishing 5.8 min
+(12 threads); the ECO 4 min; a whole sign-off run 27 min on 10 jobs. Figures from sign-off rest on the
+typical-only fakeram Liberty for every path that touches a macro.
 
 ## Building and testing
 
@@ -96,20 +106,28 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 
 ## Open items and known weaknesses
 
-- The tile places 85,536 cells against the planned 52,000. The fail stores (about 6,100 cells each at 16
-  dependents), the column steering of the 16 subarray slices and the five-entry fail queues are the largest
-  parts. Nothing is padded or removed to change the figure; it stands in `signoff/pending`.
-- CI's flow ends at placement. Detailed routing of the full tile took 54, 72 and 57 minutes for its
-  first three iterations on 8 threads and left 46,269, 8,349 and 6,729 violations, mostly M2 end-of-line
-  keep-out (run route-1); the routed database,
-  GDS and the whole sign-off run in both modes are still to come.
-- Gate-level simulation of the clock-tree netlist failed the bench run `review`: after scan shifting,
-  the first edge with `scan_en` low wrote a macro from shifted state. Commit d1a353a blocks that edge
-  with a `shift_exit` flop in each macro wrapper, kept off the chains; no gate-level run has tested it yet.
-- The 100 ps spread of the `core_clk` leaves set most of the 7,567 hold buffers of run route-1, and the
-  router port registers sat up to 50 ps after the mean arrival, close to the sign-off rule for port
-  registers. The flow now builds the tree from SLVT BUFx12 (run cts-slvt: registers over 84 ps with the
-  SRAMs hung on, 4,700 hold buffers); the port registers of that tree have not been measured yet.
+- The tile places 85,567 cells at the frozen RTL and holds 93,813 once routed, against the planned
+  52,000. The fail stores (about 6,100 cells each at 16 dependents), the column steering of the 16
+  subarray slices and the five-entry fail queues are the largest parts. Nothing is padded or removed to
+  change the figure; it stands in `signoff/pending`.
+- Slew: 32 data pins sit over the 320 ps limit at SS once the routed wires are extracted (worst
+  `place8113/A`, 360.7 ps). Repair at global route saw 15. The flow's repairs before detailed routing
+  keep no slew margin yet.
+- Clock-pin slew: three leaves of the gated global-row trees in domain 1 reach registers 45 to 53 um
+  from their buffer, and the wire gives 13 clock pins up to 76.6 ps at TT against the kit's 60 ps. Splitting those leaves worked on the routed database, but the ECO that changes wires did not
+  route (next item).
+- ECO with wire changes: on a routed database, this OpenROAD's detailed router rerouted the whole tile
+  over its own wires (2.6 million violations at 60% of its first pass, 43.6 GB), and with the guides
+  taken off the untouched nets it stopped on signal 11. Threshold-voltage swaps in a session without
+  the global router keep every wire; a swap in a session with it takes the wires off the cell's nets.
+  `flow/eco_wires_trial.tcl` keeps the attempt; the flow does not source it. The ECO's guards (no cell
+  moved, no wire lost) have only been seen to pass, and to catch 12 lost wires once in a trial.
+- CI's flow ends at placement. `make signoff` builds to GDS and runs the whole sign-off command; from an
+  empty build folder that takes about two hours on this machine, so it is not part of CI.
+- Gate-level simulation of the routed netlist passes all 22 items, the bench run `review` included; the
+  `shift_exit` flops of commit d1a353a block the macro write on the first edge after scan shifting that
+  failed on the clock-tree netlist before the freeze. The clock-tree netlist of the frozen RTL also
+  passed (22 of 22) in a scratch configuration.
 - The channels are 15 um wide against about 19 um of their own logic, and the middle column 47 um against
   about 60 um, so both run dense.
 - One mutant of the sign-off draw survives the bench (29 of 30 and 20 of 20 caught): the fail store's
