@@ -31,8 +31,8 @@ a review finding or a failing test, named in its commit message.
 
 | target (specification) | measured | run |
 |---|---|---|
-| setup at SS with 5% OCV, 35 ps uncertainty | `func` SS / TT / FF: +14.4 / +242.2 / +309.4 ps; `shift`: +7,240 / +7,400 / +7,485 ps (sign-off, extracted); route-2 before the ECO read -10.6 ps at SS | route-2-eco; route-2 |
-| hold at SS and FF, 8 ps uncertainty | `func` and `shift` alike: +21.5 ps at SS, +11.7 at TT, +2.4 at FF (sign-off, both modes) | route-2-eco |
+| setup at SS with 5% OCV, 35 ps uncertainty | `func` SS / TT / FF: +14.4 / +242.2 / +309.4 ps; `shift`: +7,240 / +7,400 / +7,485 ps (sign-off, extracted); TNS 0 in every mode and corner, as no endpoint misses; route-2 before the ECO read -10.6 ps at SS (TNS -15.3 ps in the flow's extraction) | route-2-eco; route-2 |
+| hold at SS and FF, 8 ps uncertainty | `func` and `shift` alike: +21.5 ps at SS, +11.7 at TT, +2.4 at FF (sign-off, both modes); TNS 0 | route-2-eco |
 | clock trees, port registers (kit rule: 5% of the period) | `core_clk` port registers within 46.4 ps of the mean at SS (limit 58.8 ps), `axi_clk` within 3.0 ps; clock-pin slew at TT: 13 of 13,901 pins over 60 ps, worst 76.6 ps (open) | route-2-eco |
 | slew 320 ps at SS | 32 pins over at SS, worst 360.7 ps; none at TT and FF (worst 317.5 and 317.7 ps) (open) | route-2-eco |
 | SLVT at most 28% of cells | 18.68% of 93,813 cells in the final database (`scripts/check_slvt.tcl`) | route-2-eco |
@@ -122,8 +122,11 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
   the global router keep every wire; a swap in a session with it takes the wires off the cell's nets.
   `flow/eco_wires_trial.tcl` keeps the attempt; the flow does not source it. The ECO's guards (no cell
   moved, no wire lost) have only been seen to pass, and to catch 12 lost wires once in a trial.
-- CI's flow ends at placement. `make signoff` builds to GDS and runs the whole sign-off command; from an
-  empty build folder that takes about two hours on this machine, so it is not part of CI.
+- CI's flow ends at placement. `make signoff` builds to GDS and runs the whole sign-off command and the
+  own checks; from an empty build folder that takes about two and a half hours on this machine, so it
+  is not part of CI. Runs route-2 and route-2-eco ran its parts one by one (`make route`, `make final`,
+  `make power-sources`, the sign-off command, `make scan-shift`, `make check-targets`,
+  `make fourstate`); the target itself has not been run in one go.
 - Gate-level simulation of the routed netlist passes all 22 items, the bench run `review` included; the
   `shift_exit` flops of commit d1a353a block the macro write on the first edge after scan shifting that
   failed on the clock-tree netlist before the freeze. The clock-tree netlist of the frozen RTL also
