@@ -241,3 +241,19 @@ Whole sign-off run on route-2-eco
      - scan shift 16 of 16 chains (the cut chain fails), SLVT 18.68%, utilization, four-state; each
        self-test fails as it must
 
+
+Next: the two open items at global route
+----------------------------------------
+
+A scratch session on route-2's ``5_1_grt.odb`` routed it globally again and read the slews with
+global-route parasitics at SS (the flow's estimate before detailed routing):
+
+- The 32 pins over 320 ps after extraction read 200 to 309 ps at global route: extraction put up to 1.65
+  times the estimate on them (``g_domain[0]`` subarray 0 pins: 201.5 ps estimated, 331 ps extracted).
+  A slew margin on the global-route repair alone would need about 40% to catch them all; a limit on
+  the length of the nets behind them is the other way in.
+- The clock pins that fail at TT read 72 to 95 ps at SS at global route, worse than extracted, and the
+  estimate flags no other leaf over 55 ps. Splitting the leaves whose estimated clock-pin slew passes
+  55 ps, before detailed routing, would take exactly these.
+
+Neither change has been made; both move the flow ahead of detailed routing, which then runs again.
