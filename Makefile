@@ -76,6 +76,18 @@ check-targets:
 	  echo "check_utilization: the self-test passed, expected a failure"; exit 1; fi
 	echo "check-targets: both self-tests fail as they must"
 
+# ECO GUARDS
+# The routed-database ECO of the finishing stage must fail with a cell moved and with a wire lost; the
+# stage is then run again without a fault.
+.PHONY: eco-guard-test
+eco-guard-test: route
+	for fault in move wire; do \
+	  if BIRA_ECO_FAULT=$$fault $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-6_1_fill; then \
+	    echo "eco-guard-test: fault $$fault passed, expected a failure"; exit 1; fi; \
+	  echo "eco-guard-test: fault $$fault fails as it must"; \
+	done
+	$(MAKE) --no-print-directory final
+
 # SCAN SHIFT
 # Every chain of the database must shift a pattern through each stage, and a chain with one link cut must
 # fail.

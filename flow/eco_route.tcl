@@ -11,6 +11,18 @@
 # as sign-off on run route-2.
 source /opt/signoff/sdc.tcl
 
+# The stage has copied the routed database to 6_1_fill.odb already; that copy goes, so that a failed ECO
+# leaves no target that make would take for done.
+file delete $::env(RESULTS_DIR)/6_1_fill.odb
+
+# BIRA_ECO_FAULT plants a fault for the guards' own test (make eco-guard-test): 'move' shifts one cell by
+# a site after the repair, 'wire' takes the wire off one swapped cell's net after the swaps. A normal run
+# leaves it unset.
+set eco_fault [expr { [info exists ::env(BIRA_ECO_FAULT)] ? $::env(BIRA_ECO_FAULT) : "" }]
+if { $eco_fault ni {"" move wire} } {
+  error "eco: unknown BIRA_ECO_FAULT '$eco_fault'"
+}
+
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -53,6 +65,12 @@ set before [::bira_eco_state $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -verbose
+if { $eco_fault eq "move" } {
+  set inst [lindex [$block getInsts] 0]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr { $x + 54 }] $y
+  puts "eco: fault 'move' planted on [$inst getName]"
+}
 set after [::bira_eco_state $block]
 ::bira_eco_report after
 
@@ -102,6 +120,11 @@ foreach {name master} $swaps {
   if { $inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]] } {
     error "eco: cannot swap $name to $master"
   }
+}
+if { [info exists ::env(BIRA_ECO_FAULT)] && $::env(BIRA_ECO_FAULT) eq "wire" } {
+  set net [[[$block findInst [lindex $swaps 0]] findITerm Y] getNet]
+  odb::dbWire_destroy [$net getWire]
+  puts "eco: fault 'wire' planted on [$net getName]"
 }
 set after [wired $block]
 if { $after ne $before } {

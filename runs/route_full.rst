@@ -195,7 +195,9 @@ fails if any net loses its wire, and writes ``6_1_fill.odb``. In route-2-eco::
 The first version wrote the swapped database from the repair session. Sign-off found 12 nets open
 (``lvs``) and without parasitics, all on the four swapped cells; that run was stopped and its figures
 were not recorded. A wire check in the repair session then showed 93,948 wired nets before and 93,936
-after the swaps. The no-move guard has not been run on a bad input.
+after the swaps. ``make eco-guard-test`` plants a moved cell and a lost wire in turn; the stage stopped
+on each (``eco: _1556_ moved``; ``93948 nets had wires before the swaps and 93947 after``), and then
+ran again clean.
 
 An ECO that changes wires was tried first and did not work. Its script (``flow/eco_wires_trial.tcl``,
 not part of the flow) repaired slew and setup on the extracted database (29 slew violations took 35

@@ -102,6 +102,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 | `scripts/fourstate.sh`: Icarus, four-state, no control output unknown after reset | `tests/cases/bira_axi_slave_no_reset.sv` (`aresetn` no longer clears `axi_bvalid`), in every CI run |
 | `scripts/check_slvt.tcl`: SLVT at most 28% of cells | the same database with every second LVT cell swapped to SLVT in memory, in every CI run |
 | `scripts/check_utilization.tcl`: 50% starting utilization, 1.6:1 core | the floorplan's core made 4% taller in memory, in every CI run |
+| `flow/eco_route.tcl` guards: no cell moved, added or removed, every change a Vt twin, no wire lost | `make eco-guard-test`: one cell shifted by a site after the repair, and one swapped cell's wire taken off after the swaps (run by hand once; the stage then runs again clean) |
 | `scripts/scan_shift.sh`: a pattern through every stage of all 16 chains of the database | one scan link cut at run time (`SCAN_FAULT=break:5:400`), in every `make signoff`; a swapped pair and an added inverter were also caught once by hand |
 
 ## Open items and known weaknesses
@@ -120,8 +121,9 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
   over its own wires (2.6 million violations at 60% of its first pass, 43.6 GB), and with the guides
   taken off the untouched nets it stopped on signal 11. Threshold-voltage swaps in a session without
   the global router keep every wire; a swap in a session with it takes the wires off the cell's nets.
-  `flow/eco_wires_trial.tcl` keeps the attempt; the flow does not source it. The ECO's guards (no cell
-  moved, no wire lost) have only been seen to pass, and to catch 12 lost wires once in a trial.
+  `flow/eco_wires_trial.tcl` keeps the attempt; the flow does not source it. The ECO's guards fail on
+  the planted faults of `make eco-guard-test` (a moved cell, a lost wire); the instance-count and
+  Vt-twin guards have no planted fault yet.
 - CI's flow ends at placement. `make signoff` builds to GDS and runs the whole sign-off command and the
   own checks; from an empty build folder that takes about two and a half hours on this machine, so it
   is not part of CI. Runs route-2 and route-2-eco ran its parts one by one (`make route`, `make final`,
