@@ -70,7 +70,8 @@ on the placed database. Each own check also runs once on its deliberate bad inpu
 rebuilds the tile from a clean checkout to GDS, runs the whole sign-off command on it
 (`build/signoff/bira_tile`), then the scan shift simulation, the SLVT and utilization checks on the final
 database and the four-state run. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, `make image`, `make image-final`, `make power-grid`, `make scan-shift`, and
+`make route`, `make final`, `make image`, `make image-final`, `make power-grid`, `make scan-shift`, `make eco-guard-test` (the ECO's guards on
+planted faults, then the finishing stage again), and
 `python3 model/generate_cases.py` to regenerate the test cases.
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD with
