@@ -60,3 +60,9 @@ min = 1.0
 [[goal]]
 figure = "bench_clean_test_cycles" # FIGURE clean_test_cycles, clean tile
 max = 3000
+
+# OUTLINE
+# Fixed at RTL freeze: the 1.6:1 rectangle that a 50% starting utilization gives the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 36430
