@@ -76,6 +76,8 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 
 # FINISH
 # A timing ECO on the routed database, by threshold-voltage swaps only, before the final report.

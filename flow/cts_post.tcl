@@ -40,6 +40,94 @@ foreach entry $::bira_macro_clocks {
     [expr { $distance / double([$block getDbUnitsPerMicron]) }]]
 }
 
+# CLOCK LEAVES
+# The tree builder puts the leaf buffers of a gated tree at its H-tree branch points. The global-row
+# registers of a domain spread over all four subarrays, so some leaves reached registers 45 to 53 um away,
+# and their wires gave clock pins up to 77 ps of slew at TT against the kit's 60 ps. Registers farther than
+# 30 um from their leaf buffer move to a buffer of their own at their centre, driven from the leaf buffer's
+# input so that they stay at the same depth. A leaf left with only far registers moves instead.
+set leaf_reach [expr { 30 * [$block getDbUnitsPerMicron] }]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set split_count 0
+set moved_count 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [::bira_drive_pin $net]
+  if { $driver eq "" || [[$driver getInst] getMaster] ne $leaf_master } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set near 0
+  set far {}
+  foreach pin [$net getITerms] {
+    if { $pin eq $driver } {
+      continue
+    }
+    lassign [$pin getAvgXY] found x y
+    if { [[[$pin getInst] getMaster] isSequential] && abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach } {
+      lappend far [list $pin $x $y]
+    } else {
+      incr near
+    }
+  }
+  if { ![llength $far] } {
+    continue
+  }
+
+  # Far registers within the reach of each other share one buffer.
+  set groups {}
+  while { [llength $far] } {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry pin x y
+      if { abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_reach } {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend groups $group
+    set far $rest
+  }
+
+  set leaf [$driver getInst]
+  set input_net [[$leaf findITerm A] getNet]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry pin x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set x [expr { round($sum_x / double([llength $group])) }]
+    set y [expr { round($sum_y / double([llength $group])) }]
+    if { $near == 0 && [llength $groups] == 1 } {
+      $leaf setLocation $x $y
+      incr moved_count
+      continue
+    }
+    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_split_$split_count"]
+    set branch [odb::dbNet_create $block "clknet_split_$split_count"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $branch
+    foreach entry $group {
+      set pin [lindex $entry 0]
+      $pin disconnect
+      $pin connect $branch
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+}
+puts "cts_post: $split_count leaf buffers added and $moved_count moved for registers beyond 30 um"
+
 # AXI CLOCK ROOT
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
