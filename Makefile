@@ -104,7 +104,7 @@ scan-shift:
 # The tile from a clean checkout to GDS, the whole sign-off run, and the project's own checks on the result.
 .PHONY: signoff
 signoff: final power-sources
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) --record
 	$(MAKE) --no-print-directory scan-shift check-targets fourstate TARGET_ODB=$(RESULTS)/6_final.odb \
 	  SCAN_ODB=$(RESULTS)/6_final.odb
 
@@ -151,3 +151,15 @@ prove:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+# ECO REVISION
+# The ECO's RTL and test changes stay patches in eco/, applied to a copy, so that the base sources rebuild
+# the base database unchanged. The proof runs on the patched store and reference of that copy.
+ECO_SOURCE := build/eco/src
+
+.PHONY: eco-src eco-prove
+eco-src:
+	eco/apply.sh $(ECO_SOURCE)
+
+eco-prove: eco-src
+	PROOF_DIR=$(CURDIR)/build/eco/proof $(ECO_SOURCE)/scripts/prove_store.sh
