@@ -5,7 +5,7 @@ The tile's architecture was worked through case by case before design work, agai
 
 The runs named in the last column exist and pass, except the ECO sign-off run and the whole sign-off run in both modes, which come with the ECO and the routed tile and are the planned cover of their rows.
 
-The testbench cannot plant faults in spare-row flops, because they are flops and not macro cells. The spare-row fault case of row 3 is therefore covered only by the clean tile reporting no bad spare.
+The main testbench cannot plant faults in spare-row flops, because they are flops and not macro cells. The probe bench forces stuck bits onto them, and its spare_rows run holds the spare-row fault case of row 3 on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,8 @@ The testbench cannot plant faults in spare-row flops, because they are flops and
      - A one-word spare row swept over 256 addresses reads back the previous address's write, so all spare rows failed on all tiles.
      - serious
      - Spare rows take part at sweep address 0 only, which gives each a full March C-.
-     - bench: clean (no bad spare reported). A faulty spare row cannot be planted, so that case is not covered.
+     - * bench: clean (no bad spare reported)
+       * probe bench: spare_rows, cases spare_rows and spare_rows_every (faulty spare rows marked bad and left unused)
    * - 4
      - Per-entry threshold flags needed 96 four-bit compares (about 770 cells) after the ECO, far over the 300-cell cap, and missed a row already at 10 fails when the free count fell from 8 to 7.
      - serious

@@ -647,7 +647,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
 Test case files
 ---------------
 
-The testbench reads the cases that the reference model writes into tests/cases/. Each case NAME has two files for ``$readmemh``, one 32-bit hex word per line and no comments. tests/cases/index.txt lists one case name per line, in the order of the run.
+The testbench reads the cases that the reference model writes into tests/cases/. Each case NAME has two files for ``$readmemh``, one 32-bit hex word per line and no comments. tests/cases/index.txt lists one case name per line, in the order of the run. tests/cases/spare_row_index.txt lists the cases with faults in spare-row flops in the same way, which only the probe bench can plant.
 
 ``NAME.faults.hex`` holds up to 2,048 fault words and then the word 00000000, which ends the list.
 
@@ -661,15 +661,15 @@ The testbench reads the cases that the reference model writes into tests/cases/.
    * - 30
      - stuck value, 0 or 1
    * - 28:24
-     - macro, 0 to 15 for subarray macros, 16 for the global column macro
+     - macro, 0 to 15 for subarray macros, 16 for the global column macro, 17 for the local spare rows, 18 for the global spare rows
    * - 23:16
-     - row
+     - row; for macro 17 the subarray s, for macro 18 the slice 8d + 4k + t of global row k of domain d that serves subarray t of the domain
    * - 13:8
-     - macro column, 0 to 33 for a subarray macro, 0 to 31 for the global macro
+     - macro column, 0 to 33 for a subarray macro, 0 to 31 for the global macro and for a bit of a spare row or slice
    * - others
      - 0
 
-A stuck cell reads its stuck value whatever was written.
+A stuck cell reads its stuck value whatever was written. A stuck spare-row bit is a stuck flop output.
 
 ``NAME.expect.hex`` holds 76 words, each as the AXI read of that register returns it after the test.
 

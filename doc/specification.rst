@@ -171,7 +171,7 @@ The split into leading (pivot) and dependent (nonpivot) entries and the local-sp
      - local sparse faulty line (Section III-B)
    * - global_row
      - 1
-     - another leading entry holds the same row in a different subarray
+     - the row was matched in another subarray by the row compare of step 7c, which a leading entry owning both lines makes when it is allocated
      - global sparse faulty line (Section III-B)
    * - must_repair_row, must_repair_column
      - 1, 1
@@ -231,12 +231,15 @@ One fail f = (t, r, c) is inserted in one cycle when ``fail_valid`` is high:
 
       - With no row owner and no column owner, f gets a leading entry owning both lines, with row_count = row_total, column_count = column_total, must_repair_row = new_row_mr and must_repair_column = new_column_mr. Its global_row is 1 if any valid leading entry with owns_row holds row r in a different subarray, and those entries also get global_row. With no free leading entry the domain overflows. A repeat always has an owner, so it does not reach this case.
       - With new_row_mr and no row owner (so a column owner exists), f gets a line entry with owns_row = 1, owns_column = 0, must_repair_row = 1, row_count = row_total and column_count = 0. With new_column_mr and no column owner, f gets a line entry with owns_column only, must_repair_column = 1 and column_count = column_total. When both are needed there is no owner at all, which is the first case. With no free leading entry the domain overflows.
+      - A line entry starts with global_row = 0, and its allocation makes no row compare. A row line entry owns its row, so it is matched, and gets global_row, when a later fail on the same row in another subarray gets a leading entry owning both lines. A column line entry owns no row and never has global_row. Its row always has a row owner in its own subarray, which takes part in the compare instead.
       - Otherwise, if f is not a repeat and neither line turned must-repair, f becomes a dependent of the row owner (shares_row = 1, address = c) if one exists, else of the column owner (shares_row = 0, address = r). The row owner gets local_row and the column owner gets local_column, for each that exists. With no free dependent the domain overflows.
       - A fail whose line turned must-repair is not stored as a dependent, because the line covers it.
 
 8. A clear empties all entries and counts and clears the overflow flag.
 
 The must-repair check comes before allocation, so a fail that completes a must-repair line cannot overflow. Once a domain overflows it is unrepairable and its further fails are dropped.
+
+The global-sparse flag therefore depends on the order of arrival. A single fail on row r of subarray 0 followed by a row line entry on row r of subarray 1 leaves both entries without the flag, while the same two in the other order both carry it. In the first order the single fail is covered by a spare of its own, where a global row could have covered it together with the row line. The case global_sparse_line_entry holds both orders.
 
 The loop exists twice, as ``bira_fail_store_reference`` (plain, frozen once it passes the testbench) and ``bira_fail_store`` (restructured for timing, shipped). Both implement these rules and have identical ports.
 
@@ -261,7 +264,7 @@ The steps, in order:
 
    Whenever a global row is assigned to row r, any local row of the domain holding r is released.
 2. Must-repair columns. The leading entries with must_repair_column are scanned in index order. If column_covered(t, c) does not hold, local column 0 and then 1 of t is taken if free and usable, else global column 0 to 7 if free and usable, else the domain is unrepairable.
-3. Global-sparse rows. The leading entries with global_row whose (t, r) is not covered are scanned, and their distinct rows are collected with the sum of the row_count of their leading entries (a table of up to 12 rows). If the free usable global rows are at least as many as the rows, each row takes one in table order. Otherwise rows are taken in order of the largest sum (ties to the earlier table position) until no free usable global row is left.
+3. Global-sparse rows. The leading entries with global_row for which row_covered(t, r) does not hold are scanned, and their distinct rows are collected with the sum of the row_count of those entries (a table of up to 12 rows). An entry whose own cell is covered by a column, for instance by a must-repair column committed in step 2, is still scanned (case global_sparse_covered), because it stands for its row line and its row_count includes the dependents on that row. A row whose scanned entries all lie on committed columns thus takes a global row that it no longer needs, which can leave a later fail without one. If the free usable global rows are at least as many as the rows, each row takes one in table order. Otherwise rows are taken in order of the largest sum (ties to the earlier table position) until no free usable global row is left.
 4. Local-sparse lines. The leading entries are scanned in index order. If local_row is set and the entry is not covered, the local row of t is taken if free and usable. Then, if local_column is set and the entry is still not covered, a free usable local column of t is taken (k = 0 first).
 5. Remaining fails. The leading entries and then the dependents are scanned in index order. Each valid entry whose (t, r, c) is not covered takes the first of a free usable local column of t (k = 0, 1), the local row of t, a free usable global column (j = 0 to 7) and a free usable global row (k = 0, 1). If none is left, the domain is unrepairable. This step also covers the dependents left without a covered leader by earlier assignments.
 6. If the domain is repairable, its repair registers are loaded with the allocation (``repair_load`` for one cycle) and repairable[d] is set.
@@ -274,6 +277,8 @@ Test time
 ~~~~~~~~~
 
 A clean tile takes the drain (at most 5 cycles), the clear, 2,560 march operations, the last reads through T1 to T4, and four analyses of a few cycles each. That is about 2,600 cycles from the start command reaching the core to DONE, within the 3,000 required. The testbench measures it as ``FIGURE clean_test_cycles`` and the result goes into runs/.
+
+Fails lengthen a test by about one cycle each, because each fail holds the march while it leaves its queue, and the four queues drain in parallel. The march makes 1,280 reads, so a domain takes at most 1,280 x 128 = 163,840 fails, and even a tile with every data cell stuck finishes in under 200,000 cycles. TEST_CYCLES saturates at 2^24 - 1 = 16,777,215, so no test reaches the saturation from the ports.
 
 Repair registers
 ----------------
@@ -472,7 +477,7 @@ A Python model of the store (cycle by cycle), the analyzer and the cycle counts 
 Testbench
 ~~~~~~~~~
 
-The self-checking testbench in SystemVerilog runs on Verilator, in at most 12 runs and 40 s in all. Its macro models take stuck-at faults from the case files, keyed by macro number. Spare-row flops are not macro cells, so the testbench cannot plant faults in them.
+The self-checking testbench in SystemVerilog runs on Verilator, in at most 12 runs and 40 s in all. Its macro models take stuck-at faults from the case files, keyed by macro number. It reaches the tile at its ports only, so that it also runs on the netlists.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +489,7 @@ The self-checking testbench in SystemVerilog runs on Verilator, in at most 12 ru
    * - clean
      - A test on a fault-free tile ends with DONE, TILE_REPAIRABLE, no bad spare and all repair registers 0. Prints ``FIGURE clean_test_cycles``.
    * - faults
-     - Each case of tests/cases/index.txt is planted, tested and compared word by word with its expected registers, and then all lines of a repairable tile are written and read back through the repair.
+     - Each case of tests/cases/index.txt is planted, tested and compared word by word with its expected registers, and then all lines of a repairable tile are written and read back through the repair. STATUS is polled back to back during each test and must show TESTING, then ANALYZING in every case whose stores hold fails (never both, and ANALYZING only with BUSY and PORT_CLOSED).
    * - reload
      - The port is closed with reads in flight, repair writes before PORT_CLOSED return SLVERR, a fuse reload is written, and the reopened port reads through the reloaded repair.
    * - resets
@@ -493,6 +498,10 @@ The self-checking testbench in SystemVerilog runs on Verilator, in at most 12 ru
      - AW before W, W before AW and both together, ``bready`` and ``rready`` held low, SLVERR for unmapped and read-only addresses, and a read and a write to one address at one edge.
    * - review
      - Repair-register writes during the march and during the analysis return SLVERR and change nothing, and the analyzer's result stands.
+   * - steering
+     - Host-written repair registers over stuck data columns and rows, so that every spare takes every value of its fields and each line reads back only if the register is decoded right.
+   * - domains
+     - Each case of tests/cases/index.txt moved by one, two or three domains (one run each) gives the same registers there, and random fault maps placed in all four domains give four equal results.
 
 .. list-table:: Cases of the faults run
    :header-rows: 1
@@ -525,6 +534,45 @@ The self-checking testbench in SystemVerilog runs on Verilator, in at most 12 ru
      - all fails of a column stored as dependents
    * - multi_subarray_row
      - a must-repair row in all four subarrays plus rows 20, 21 and 22 in subarrays 0, 1 and 2
+   * - dependent_row
+     - all fails of a row stored as dependents of column leaders
+   * - late_entries
+     - entries late in the store: the 24th leading entry, a row at its limit in the tenth, six must-repair and six global-sparse rows
+   * - full_dependents
+     - all dependent entries taken before the first repeated fail
+   * - global_sparse_line_entry
+     - a single fail and a row line entry on one row of two subarrays, in both orders of arrival
+   * - global_sparse_covered
+     - global-sparse rows whose leading entries lie on must-repair columns, in domain 3 taking both global rows before eleven single fails need them (unrepairable)
+
+A second testbench, the probe bench ``bira_tile_probe_tb``, binds checkers into the RTL, which the first may not do. Sign-off runs it in its coverage and mutant checks. The mutant check simulates a flattened netlist in which only the clock gate cells keep their module, so there the probe bench checks the clock gates alone and says so.
+
+- A probe in every clock gate cell requires each rising edge of a gated clock to fall on a rising edge of ``clk``.
+- A mirror in each domain, a ``bira_fail_store_reference`` on the ungated ``clk`` that takes the inputs of the domain's store, is compared with the store's valid entries, counts, flags and outputs before every rising edge. A store whose updates move by half a cycle, or whose gate misses a clear, differs from it.
+- Stuck bits from the spare-row cases are forced onto the spare-row flops.
+- TEST_CYCLES is forced to a preset for one cycle, because no test runs long enough to saturate it (see Test time).
+
+.. list-table:: Runs of the probe bench
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - store_mirror
+     - Each case of tests/cases/index.txt, tested back to back without a reset and compared with its expected registers, while the mirrors and the clock gate probes check every cycle.
+   * - spare_rows
+     - Each case of tests/cases/spare_row_index.txt with its spare-row faults in place: the expected registers, every planted row marked in SPARE_ROW_BAD and none of them in use, and all lines of the repairable domains read back with the faults still forced.
+   * - test_cycles
+     - TEST_CYCLES preset to 0xFFFF00 during the march stops at 0xFFFFFF and holds it past DONE, counts on from a preset of 0x800000, and is cleared by the next start.
+
+.. list-table:: Cases of the spare_rows run
+   :header-rows: 1
+
+   * - Case
+     - Faults
+   * - spare_rows
+     - a bad local row beside a must-repair row, a bad global row beside a row in two subarrays, a must-repair row with no usable spare row left, and bad rows beside rows that would have used them
+   * - spare_rows_every
+     - one stuck bit in each of the 24 spare rows, with column repairs, a must-repair row and a global-sparse row
 
 Project scripts and proof
 ~~~~~~~~~~~~~~~~~~~~~~~~~

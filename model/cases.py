@@ -573,6 +573,161 @@ def full_dependents():
     return Case("full_dependents", faults, [1, 1, 1, 1], [0, 0, 0, 0], registers)
 
 
+def global_sparse_line_entry():
+    faults = FaultMap()
+
+    # Domain 0: a single on row 60 of subarray 0, then a row line entry on row 60 of subarray 1
+    for position in range(11):
+        faults.cell(subarray(0, 1), 30 + position, 2 * position, 1)
+        faults.cell(subarray(0, 1), 60, 2 * position, 1)
+    faults.cell(subarray(0, 0), 60, 7, 1)
+
+    # Domain 1: the row line entry in subarray 0 first, then the single in subarray 1
+    for position in range(11):
+        faults.cell(subarray(1, 0), 30 + position, 2 * position, 1)
+        faults.cell(subarray(1, 0), 60, 2 * position, 1)
+    faults.cell(subarray(1, 1), 60, 7, 1)
+
+    # Domain 2: the row line entry in element 1, the single in a lower subarray in element 2
+    for position in range(11):
+        faults.cell(subarray(2, 3), 100 + position, 2 * position + 1, 1)
+        faults.cell(subarray(2, 3), 150, 2 * position + 1, 1)
+    faults.cell(subarray(2, 1), 150, 30, 0)
+
+    # Domain 3: the single in element 1, the row line entry in element 2
+    for position in range(11):
+        faults.cell(subarray(3, 2), 20 + position, 3 * position, 0)
+        faults.cell(subarray(3, 2), 200, 3 * position, 0)
+    faults.cell(subarray(3, 0), 200, 31, 1)
+
+    registers = {
+        "LOCAL_ROW[1]": 0x13C,
+        "LOCAL_COLUMN[0]": 0x27,
+        "GLOBAL_ROW[0][0]": 0x128,
+        "GLOBAL_ROW[1][0]": 0x13C,
+        "LOCAL_ROW[4]": 0x120,
+        "GLOBAL_ROW[2][0]": 0x196,
+        "LOCAL_ROW[11]": 0x166,
+        "LOCAL_ROW[14]": 0x1C8,
+        "LOCAL_COLUMN[12]": 0x3F,
+        "GLOBAL_ROW[3][0]": 0x11E,
+    }
+    return Case("global_sparse_line_entry", faults, [1, 1, 1, 1], [0, 0, 0, 0], registers)
+
+
+def global_sparse_covered():
+    faults = FaultMap()
+
+    # Domain 0: row 30 global-sparse, each of its two leaders on a must-repair column
+    for row in (30, 40, 50, 60):
+        faults.cell(subarray(0, 0), row, 5, 1)
+        faults.cell(subarray(0, 1), row, 9, 1)
+
+    # Domain 1: three global-sparse rows for two global rows, the heaviest on must-repair columns
+    for row in (100, 130, 140, 150):
+        faults.cell(subarray(1, 0), row, 3, 1)
+        faults.cell(subarray(1, 1), row, 4, 1)
+    for index, row, column in ((0, 100, 10), (0, 100, 11), (2, 110, 1), (3, 110, 2), (2, 120, 6), (3, 120, 7)):
+        faults.cell(subarray(1, index), row, column, 1)
+
+    # Domain 2: domain 0's shape stuck at 0
+    for row in (70, 80, 90, 95):
+        faults.cell(subarray(2, 2), row, 17, 0)
+        faults.cell(subarray(2, 3), row, 28, 0)
+
+    # Domain 3: two such rows take both global rows, so eleven singles in subarray 0 find one spare too few
+    for index, row, column in ((0, 30, 5), (1, 30, 9), (2, 40, 6), (3, 40, 8)):
+        for offset in range(4):
+            faults.cell(subarray(3, index), row + offset, column, 1)
+    for position in range(11):
+        faults.cell(subarray(3, 0), 100 + position, 10 + position, 1)
+
+    registers = {
+        "GLOBAL_ROW[0][0]": 0x11E,
+        "LOCAL_COLUMN[0]": 0x25,
+        "LOCAL_COLUMN[1]": 0x29,
+        "GLOBAL_ROW[1][0]": 0x164,
+        "GLOBAL_ROW[1][1]": 0x16E,
+        "LOCAL_COLUMN[6]": 0x26,
+        "LOCAL_COLUMN[7]": 0x27,
+        "GLOBAL_ROW[2][0]": 0x146,
+        "LOCAL_COLUMN[10]": 0x31,
+        "LOCAL_COLUMN[11]": 0x3C,
+        "GLOBAL_ROW[3][0]": 0,
+    }
+    return Case("global_sparse_covered", faults, [1, 1, 1, 0], [0, 0, 0, 0], registers)
+
+
+# SPARE-ROW CASES
+# Faults in spare-row flops, which only a testbench that reaches the flops can plant
+
+def spare_rows():
+    faults = FaultMap()
+
+    # Domain 0: the local row of subarray 1 is bad, so its wordline takes a global row
+    faults.local_spare_row(1, 0, 1)
+    faults.wordline(1, 44, 0)
+
+    # Domain 1: global row 0 is bad, so a row in two subarrays takes global row 1
+    faults.global_spare_row(1, 0, 127, 0)
+    faults.wordline(subarray(1, 0), 90, 1)
+    faults.wordline(subarray(1, 1), 90, 1)
+
+    # Domain 2: no usable spare row is left for a wordline
+    faults.local_spare_row(8, 31, 0)
+    faults.global_spare_row(2, 0, 5, 1)
+    faults.global_spare_row(2, 1, 81, 0)
+    faults.wordline(8, 3, 1)
+
+    # Domain 3: two local rows and global row 1 bad, with rows that would have used them
+    faults.local_spare_row(12, 16, 0)
+    faults.local_spare_row(13, 9, 1)
+    faults.global_spare_row(3, 1, 40, 1)
+    faults.wordline(12, 200, 1)
+    for index, row, column, value in ((1, 7, 3, 1), (2, 7, 9, 1), (1, 50, 1, 0), (1, 50, 2, 0)):
+        faults.cell(subarray(3, index), row, column, value)
+
+    registers = {
+        "LOCAL_ROW[1]": 0,
+        "GLOBAL_ROW[0][0]": 0x12C,
+        "GLOBAL_ROW[1][0]": 0,
+        "GLOBAL_ROW[1][1]": 0x15A,
+        "GLOBAL_ROW[3][0]": 0x1C8,
+        "GLOBAL_ROW[3][1]": 0,
+        "LOCAL_COLUMN[13]": 0x2123,
+        "GLOBAL_COLUMN[3][0]": 0xA2,
+        "SPARE_ROW_BAD": 0xB43102,
+    }
+    return Case("spare_rows", faults, [1, 1, 0, 1], [0, 0, 0, 0], registers)
+
+
+def spare_rows_every():
+    faults = FaultMap()
+
+    # One stuck bit in each of the 24 spare rows, at a different position in each
+    for index in range(16):
+        faults.local_spare_row(index, 7 * index % 32, index % 2)
+    for domain in range(4):
+        for spare in range(2):
+            faults.global_spare_row(domain, spare, (37 * (2 * domain + spare) + 11) % 128, (domain + spare) % 2)
+
+    # Column repairs still work, a must-repair row does not, a global-sparse row falls to columns
+    faults.bitline(2, 17, 0)
+    faults.cell(5, 100, 4, 1)
+    faults.wordline(10, 66, 0)
+    faults.cell(12, 9, 1, 1)
+    faults.cell(15, 9, 2, 1)
+
+    registers = {
+        "LOCAL_COLUMN[2]": 0x31,
+        "LOCAL_COLUMN[5]": 0x24,
+        "LOCAL_COLUMN[12]": 0x21,
+        "LOCAL_COLUMN[15]": 0x22,
+        "SPARE_ROW_BAD": 0xFFFFFF,
+    }
+    return Case("spare_rows_every", faults, [1, 1, 0, 1], [0, 0, 0, 0], registers)
+
+
 CASES = (
     clean,
     single_cells,
@@ -590,8 +745,19 @@ CASES = (
     dependent_row,
     late_entries,
     full_dependents,
+    global_sparse_line_entry,
+    global_sparse_covered,
+)
+
+SPARE_ROW_CASES = (
+    spare_rows,
+    spare_rows_every,
 )
 
 
 def all_cases():
     return [build() for build in CASES]
+
+
+def spare_row_cases():
+    return [build() for build in SPARE_ROW_CASES]

@@ -1,6 +1,8 @@
 import random
 
 GLOBAL_MACRO = 16
+LOCAL_SPARE_ROWS = 17       # row field: subarray 0 to 15, column field: bit 0 to 31
+GLOBAL_SPARE_ROWS = 18      # row field: 8d + 4k + t for slice t of global row k of domain d
 
 
 class FaultMap:
@@ -14,10 +16,14 @@ class FaultMap:
                 return
             raise ValueError(f"cell {key} already has a fault")
         if macro == GLOBAL_MACRO:
-            assert 0 <= column < 32
+            assert 0 <= column < 32 and 0 <= row < 256
+        elif macro == LOCAL_SPARE_ROWS:
+            assert 0 <= column < 32 and 0 <= row < 16
+        elif macro == GLOBAL_SPARE_ROWS:
+            assert 0 <= column < 32 and 0 <= row < 32
         else:
-            assert 0 <= macro < GLOBAL_MACRO and 0 <= column < 34
-        assert 0 <= row < 256 and value in (0, 1)
+            assert 0 <= macro < GLOBAL_MACRO and 0 <= column < 34 and 0 <= row < 256
+        assert value in (0, 1)
         self.cells[key] = value
 
     def cell(self, subarray, row, column, value):
@@ -25,6 +31,13 @@ class FaultMap:
 
     def global_cell(self, row, column, value):
         self.add(GLOBAL_MACRO, row, column, value)
+
+    def local_spare_row(self, subarray, bit, value):
+        self.add(LOCAL_SPARE_ROWS, subarray, bit, value)
+
+    def global_spare_row(self, domain, spare, bit, value):
+        # Bit b of a global row is bit b % 32 of the slice of subarray b // 32 of the domain
+        self.add(GLOBAL_SPARE_ROWS, 8 * domain + 4 * spare + bit // 32, bit % 32, value)
 
     def wordline(self, subarray, row, value, columns=range(32), keep_existing=False):
         for column in columns:

@@ -4,7 +4,8 @@ from pathlib import Path
 
 import analyzer
 import parameters as package
-from cases import all_cases
+from cases import all_cases, spare_row_cases
+from faults import GLOBAL_MACRO
 from registers import register_names
 from tile import MARCH_PIPELINE, repair_misses, run_test
 
@@ -57,7 +58,7 @@ def summary(case, result):
         f"{len(domain.store.valid_leading())}+{len(domain.store.valid_dependent())}" for domain in domains
     )
     return (
-        f"{case.name:<23} faults {len(case.faults.cells):4}  fails {fails:<17} "
+        f"{case.name:<25} faults {len(case.faults.cells):4}  fails {fails:<17} "
         f"entries {entries:<19} repairable {bits(domain.repairable for domain in domains)}  "
         f"overflow {bits(domain.overflow for domain in domains)}  "
         f"analyzer {result.analyzer_cycles:3}  test ~{result.test_cycles}"
@@ -72,18 +73,22 @@ def main():
 
     parameters = package.load(arguments.package)
     print(f"DEPENDENT_ENTRIES {parameters.DEPENDENT_ENTRIES} from {arguments.package}")
-    print("case                    per domain 0/1/2/3; entries are leading+dependent; test cycles estimated")
+    print("case                      per domain 0/1/2/3; entries are leading+dependent; test cycles estimated")
 
     files = {}
     problems = []
-    names = []
-    for case in all_cases():
-        result = run_test(parameters, case.faults)
-        problems += problems_of(parameters, case, result)
-        files[f"{case.name}.faults.hex"] = hex_text(case.faults.words() + [0])
-        files[f"{case.name}.expect.hex"] = hex_text(result.words)
-        names.append(case.name)
-        print(summary(case, result))
+    indexes = {"index.txt": all_cases(), "spare_row_index.txt": spare_row_cases()}
+    for index, cases in indexes.items():
+        for case in cases:
+            result = run_test(parameters, case.faults)
+            problems += problems_of(parameters, case, result)
+            # The main testbench plants macro faults only
+            spare_rows = [cell for cell in case.faults.cells if cell[0] > GLOBAL_MACRO]
+            if index == "index.txt" and spare_rows:
+                problems.append(f"{case.name}: {len(spare_rows)} spare-row faults in a case of {index}")
+            files[f"{case.name}.faults.hex"] = hex_text(case.faults.words() + [0])
+            files[f"{case.name}.expect.hex"] = hex_text(result.words)
+            print(summary(case, result))
 
     clean = run_test(parameters, all_cases()[0].faults)
     print(
@@ -106,8 +111,9 @@ def main():
             stale.unlink()
     for name, text in files.items():
         (output / name).write_text(text)
-    (output / "index.txt").write_text("".join(f"{name}\n" for name in names))
-    print(f"wrote {len(files)} files and index.txt to {output}")
+    for index, cases in indexes.items():
+        (output / index).write_text("".join(f"{case.name}\n" for case in cases))
+    print(f"wrote {len(files)} files, {' and '.join(indexes)} to {output}")
     return 0
 
 

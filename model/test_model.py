@@ -6,6 +6,7 @@ import analyzer
 import cases
 import march
 import parameters as package
+import tile
 from fail_store import FailStore
 from faults import FaultMap
 from registers import global_column_word, local_column_word, register_names, spare_row_word
@@ -156,6 +157,42 @@ def global_sparse_flag_on_both_leaders():
 
 
 @test
+def global_sparse_flag_not_given_to_a_later_row_line_entry():
+    store = FailStore(PARAMETERS)
+    for position in range(11):
+        store.insert(1, 30 + position, 2 * position)
+    assert store.insert(0, 60, 7) == "leader"
+    for position in range(11):
+        store.insert(1, 60, 2 * position)
+    line = store.leading[12]
+    assert (line.subarray, line.row, line.owns_row, line.owns_column) == (1, 60, True, False)
+    assert not line.global_row and not store.leading[11].global_row
+
+
+@test
+def global_sparse_flag_given_by_a_later_full_leader():
+    store = FailStore(PARAMETERS)
+    for position in range(11):
+        store.insert(0, 30 + position, 2 * position)
+    for position in range(11):
+        store.insert(0, 60, 2 * position)
+    assert store.insert(1, 60, 7) == "leader"
+    assert store.leading[11].global_row and store.leading[12].global_row
+
+
+@test
+def column_line_entry_never_takes_the_flag():
+    store = FailStore(PARAMETERS)
+    store.insert(0, 4, 20)
+    for row, column in ((1, 1), (1, 9), (2, 2), (2, 9), (3, 3), (3, 9), (4, 4), (4, 9)):
+        store.insert(1, row, column)
+    line = store.leading[5]
+    assert (line.owns_row, line.owns_column, line.must_repair_column) == (False, True, True)
+    assert not line.global_row
+    assert store.leading[0].global_row and store.leading[4].global_row
+
+
+@test
 def leading_overflow_at_the_twenty_fifth_line():
     store = FailStore(PARAMETERS)
     for index in range(24):
@@ -194,6 +231,32 @@ def spare_column_is_bad_at_a_second_row():
     status.result(6, local_column_fail=[(1, 0)])
     assert status.local_column[1][0].bad and status.local_column[1][0].row == 5
     assert not status.global_column[3].bad
+
+
+@test
+def stuck_spare_row_bits_make_the_rows_bad():
+    faults = FaultMap()
+    faults.local_spare_row(5, 31, 1)
+    faults.local_spare_row(6, 0, 0)
+    faults.global_spare_row(3, 1, 127, 0)
+    faults.global_spare_row(0, 0, 64, 1)
+    result = run_test(PARAMETERS, faults)
+    assert register(result, "SPARE_ROW_BAD") == 1 << 5 | 1 << 6 | 1 << 23 | 1 << 16
+    assert result.words[0] == 0x0F
+    assert all(domain.store.empty() for domain in result.domains)
+
+
+@test
+def spare_row_fails_on_a_read_of_the_other_value():
+    status = SpareStatus(PARAMETERS)
+    cells = FaultMap()
+    cells.local_spare_row(2, 4, 1)
+    table = cells.by_macro_row()
+    assert tile.spare_row_fails(PARAMETERS, table, 0, 0) == ([2], [])
+    assert tile.spare_row_fails(PARAMETERS, table, 0, 1) == ([], [])
+    assert tile.spare_row_fails(PARAMETERS, table, 1, 0) == ([], [])
+    status.result(0, local_row_fail=[2])
+    assert status.local_row_bad == [False, False, True, False]
 
 
 # ANALYZER
@@ -260,6 +323,120 @@ def largest_sum_takes_the_global_rows():
 
 
 @test
+def bad_local_row_is_skipped():
+    faults = FaultMap()
+    faults.local_spare_row(1, 0, 1)
+    faults.wordline(1, 44, 0)
+    result = run_test(PARAMETERS, faults)
+    assert result.domains[0].repairable
+    assert register(result, "LOCAL_ROW[1]") == 0
+    assert register(result, "GLOBAL_ROW[0][0]") == 0x12C
+
+
+@test
+def bad_global_row_is_skipped():
+    faults = FaultMap()
+    faults.global_spare_row(0, 0, 3, 0)
+    faults.wordline(0, 90, 1)
+    faults.wordline(2, 90, 1)
+    result = run_test(PARAMETERS, faults)
+    assert register(result, "GLOBAL_ROW[0][0]") == 0
+    assert register(result, "GLOBAL_ROW[0][1]") == 0x15A
+
+
+@test
+def no_usable_spare_row_is_unrepairable():
+    faults = FaultMap()
+    faults.local_spare_row(0, 9, 0)
+    faults.global_spare_row(0, 0, 9, 1)
+    faults.global_spare_row(0, 1, 100, 1)
+    faults.wordline(0, 3, 1)
+    result = run_test(PARAMETERS, faults)
+    assert not result.domains[0].repairable and not result.domains[0].overflow
+    assert register(result, "SPARE_ROW_BAD") == 1 | 3 << 16
+
+
+@test
+def repair_through_a_faulty_spare_row_is_a_miss():
+    faults = FaultMap()
+    faults.local_spare_row(4, 6, 1)
+    faults.global_spare_row(1, 1, 38, 0)
+    allocation = analyzer.Allocation(PARAMETERS)
+    allocation.local_row[0] = 12
+    allocation.global_row[1] = 13
+    misses = repair_misses(PARAMETERS, faults, 1, allocation)
+    assert misses == [(0, 12, 6), (1, 13, 6)]
+
+
+# Store and analyzer of the other readings of the global-sparse flag and of step 3, to show that the
+# cases separate them
+
+class FlagOnRowLineEntries(FailStore):
+    def place_leader(self, entry, outcome):
+        if outcome == "row_line" and self.free_leading() is not None:
+            partners = [
+                other for _, other in self.valid_leading()
+                if other.owns_row and other.row == entry.row and other.subarray != entry.subarray
+            ]
+            for other in partners:
+                other.global_row = True
+            entry.global_row = bool(partners)
+        return super().place_leader(entry, outcome)
+
+
+class CellCoveredSparseRows(analyzer.DomainAnalysis):
+    def global_sparse_rows(self):
+        # Entries whose own cell is covered are left out of step 3 alone
+        saved = self.leading
+        self.leading = [dict(entry, valid=entry["valid"] and not (entry["global_row"] and self.covered(
+            entry["subarray"], entry["row"], entry["column"]))) for entry in saved]
+        super().global_sparse_rows()
+        self.leading = saved
+
+
+def domains_that_differ(case, **replacements):
+    result = run_test(PARAMETERS, case.faults)
+    saved = {name: getattr(tile, name) for name in replacements}
+    try:
+        for name, value in replacements.items():
+            setattr(tile, name, value)
+        other = run_test(PARAMETERS, case.faults)
+    finally:
+        for name, value in saved.items():
+            setattr(tile, name, value)
+    words = [index for index in range(1, 73) if result.words[index] != other.words[index]]
+    differ = set()
+    for index in words:
+        name = NAMES[index]
+        number = int(re.search(r"\[(\d+)\]", name).group(1))
+        differ.add(number // 4 if name.startswith("LOCAL") else number)
+    return sorted(differ)
+
+
+@test
+def line_entry_case_separates_the_flag_readings():
+    case = cases.global_sparse_line_entry()
+    assert domains_that_differ(case, FailStore=FlagOnRowLineEntries) == [0, 3]
+
+
+@test
+def covered_case_separates_the_step_three_readings():
+    case = cases.global_sparse_covered()
+
+    def other_reading(parameters, store, status):
+        return CellCoveredSparseRows(parameters, store, status).run()
+
+    assert domains_that_differ(case, analyze=other_reading) == [0, 1, 2, 3]
+
+
+@test
+def global_sparse_row_on_covered_columns_takes_a_global_row():
+    result = run_test(PARAMETERS, cases.global_sparse_covered().faults)
+    assert register(result, "GLOBAL_ROW[0][0]") == 0x11E
+    assert register(result, "LOCAL_COLUMN[0]") == 0x25 and register(result, "LOCAL_COLUMN[1]") == 0x29
+
+
+@test
 def spare_column_with_an_uncovered_fail_row_is_skipped():
     faults = FaultMap()
     faults.cell(0, 40, 32, 1)
@@ -284,7 +461,7 @@ def spare_column_with_a_covered_fail_row_is_used():
 
 @test
 def repaired_domains_read_clean():
-    for case in cases.all_cases():
+    for case in cases.all_cases() + cases.spare_row_cases():
         result = run_test(PARAMETERS, case.faults)
         for number, domain in enumerate(result.domains):
             if domain.repairable:
@@ -316,6 +493,10 @@ def fault_word_format():
     faults.cell(15, 255, 33, 1)
     faults.global_cell(19, 31, 0)
     assert faults.words() == [0xCFFF2100, 0x90131F00]
+    faults = FaultMap()
+    faults.local_spare_row(15, 31, 1)
+    faults.global_spare_row(3, 1, 127, 0)
+    assert faults.words() == [0xD10F1F00, 0x921F1F00]
 
 
 def main():

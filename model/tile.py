@@ -3,7 +3,7 @@ from collections import Counter
 import march
 from analyzer import analyze
 from fail_store import FailStore
-from faults import GLOBAL_MACRO
+from faults import GLOBAL_MACRO, GLOBAL_SPARE_ROWS, LOCAL_SPARE_ROWS
 from registers import expect_words
 from spare_status import SpareStatus
 
@@ -44,6 +44,24 @@ class TestResult:
 
 # MARCH AND STORE
 
+def spare_row_fails(parameters, cells, domain, expected):
+    # The spare rows take every operation of sweep address 0, so they are read back there alone
+    per_domain = parameters.SUBARRAYS_PER_DOMAIN
+    local_row_fail = []
+    for subarray in range(per_domain):
+        stuck = cells.get((LOCAL_SPARE_ROWS, per_domain * domain + subarray), ())
+        if any(value != expected for _, value in stuck):
+            local_row_fail.append(subarray)
+    global_row_fail = []
+    for spare in range(parameters.GLOBAL_ROWS):
+        for subarray in range(per_domain):
+            stuck = cells.get((GLOBAL_SPARE_ROWS, 8 * domain + 4 * spare + subarray), ())
+            if any(value != expected for _, value in stuck):
+                global_row_fail.append(spare)
+                break
+    return local_row_fail, global_row_fail
+
+
 def run_test(parameters, faults):
     per_domain = parameters.SUBARRAYS_PER_DOMAIN
     columns = parameters.DATA_COLUMNS
@@ -78,8 +96,13 @@ def run_test(parameters, faults):
             result.fails += len(data_bits)
             largest = max(largest, len(data_bits))
 
-            if local_column_fail or global_column_fail:
-                result.status.result(address, local_column_fail, global_column_fail)
+            local_row_fail = []
+            global_row_fail = []
+            if address == 0:
+                local_row_fail, global_row_fail = spare_row_fails(parameters, cells, domain, expected)
+
+            if local_column_fail or global_column_fail or local_row_fail or global_row_fail:
+                result.status.result(address, local_column_fail, global_column_fail, local_row_fail, global_row_fail)
 
         # Each queued fail holds the march for one cycle and the domains drain in parallel
         stall_cycles += largest
@@ -92,9 +115,12 @@ def run_test(parameters, faults):
 # REPAIRED ACCESS
 
 def read_source(parameters, allocation, domain, subarray, row, column):
-    # Cell that supplies one data bit, or None when a spare-row flop supplies it
-    if row in allocation.global_row or allocation.local_row[subarray] == row:
-        return None
+    # Cell or spare-row flop that supplies one data bit, in the priority of the repair semantics
+    for spare, held in enumerate(allocation.global_row):
+        if held == row:
+            return (GLOBAL_SPARE_ROWS, 8 * domain + 4 * spare + subarray, column)
+    if allocation.local_row[subarray] == row:
+        return (LOCAL_SPARE_ROWS, parameters.SUBARRAYS_PER_DOMAIN * domain + subarray, column)
     for spare, entry in enumerate(allocation.global_column):
         if entry == (subarray, column):
             return (GLOBAL_MACRO, row, parameters.GLOBAL_COLUMNS * domain + spare)

@@ -200,7 +200,7 @@ on each (``eco: _1556_ moved``; ``93948 nets had wires before the swaps and 9394
 ran again clean.
 
 An ECO that changes wires was tried first and did not work. Its script (``flow/eco_wires_trial.tcl``,
-not part of the flow) repaired slew and setup on the extracted database (29 slew violations took 35
+never part of the flow and removed after this run) repaired slew and setup on the extracted database (29 slew violations took 35
 buffers; setup went from -10.6 to +10.5 ps with five resizes; no hold violation), hung the far registers
 of the four slow clock leaves on new BUFx12 buffers, legalized only the 47 new and resized cells, and
 took the wires off the 82 nets that had changed. The router's first pass then rerouted the whole tile

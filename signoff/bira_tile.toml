@@ -28,6 +28,15 @@ model = ["tb/fakeram7_256x34.sv"]
 name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.sv"]
 
+# PROBE BENCH
+# Binds checkers into the RTL, which the main bench may not do: a mirror of each fail store on the ungated
+# clock, stuck bits in spare-row flops and a TEST_CYCLES preset. Its clock gate probe binds to the gate
+# cell, so that one also runs on the flattened netlist of the mutant check.
+[[extra_bench]]
+top = "bira_tile_probe_tb"
+files = ["tb/bira_tile_bench_pkg.sv", "rtl/bira_fail_store_reference.sv", "tb/bira_tile_probes.sv", "tb/bira_tile_probe_tb.sv"]
+plusargs = ["+test=store_mirror", "+test=spare_rows", "+test=test_cycles"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

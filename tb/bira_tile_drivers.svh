@@ -380,12 +380,26 @@
     write_register(CTRL_ADDRESS, {30'b0, keep_closed, 1'b1}, OKAY);
   endtask
 
+  // STATUS polls of the last wait_test
+  int testing_polls = 0;
+  int analyzing_polls = 0;
+
+  // The analysis follows the march, so TESTING must not be seen again once ANALYZING has been.
   task automatic wait_test(output logic [31:0] status, input longint limit);
     longint first;
     first = cycle;
-    do
+    testing_polls = 0;
+    analyzing_polls = 0;
+    do begin
       read_register(STATUS_ADDRESS, status);
-    while (status[BUSY] && cycle - first < limit);
+      if (status[TESTING])
+        testing_polls++;
+      if (status[ANALYZING]) begin
+        analyzing_polls++;
+        check(status[BUSY] && status[PORT_CLOSED] && !status[DONE], $sformatf("ANALYZING without BUSY and PORT_CLOSED, or with DONE (STATUS %08h)", status));
+      end
+      check(!(status[TESTING] && analyzing_polls > 0), $sformatf("TESTING seen after ANALYZING (STATUS %08h)", status));
+    end while (status[BUSY] && cycle - first < limit);
     check(!status[BUSY] && status[DONE], $sformatf("test not done after %0d cycles (STATUS %08h)", cycle - first, status));
   endtask
 
@@ -425,13 +439,13 @@
     check(expect_words[EXPECT_WORDS-1] != 32'hDEAD_BEEF, $sformatf("case %s: expect file shorter than %0d words", name, EXPECT_WORDS));
   endtask
 
-  task automatic read_index(output string names [$]);
+  task automatic read_index(output string names [$], input string index = "tests/cases/index.txt");
     int file;
     string line;
     names.delete();
-    file = $fopen("tests/cases/index.txt", "r");
+    file = $fopen(index, "r");
     if (file == 0) begin
-      fail("tests/cases/index.txt cannot be read");
+      fail({index, " cannot be read"});
       return;
     end
     while ($fgets(line, file) > 0) begin

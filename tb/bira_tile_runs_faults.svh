@@ -62,13 +62,29 @@
       expect_register(expect_address(word), expect_words[word], what);
   endtask
 
+  // Domains with a stuck data cell, whose store therefore holds at least one entry
+  function automatic logic [3:0] domains_with_data_faults();
+    logic [3:0] domains;
+    domains = '0;
+    for (int macro = 0; macro < SUBARRAYS; macro++) begin
+      for (int row = 0; row < MACRO_ROWS; row++) begin
+        if (stuck_mask[macro][row][DATA_COLUMNS-1:0] != '0)
+          domains[macro / SUBARRAYS_PER_DOMAIN] = 1'b1;
+      end
+    end
+    return domains;
+  endfunction
+
   // FAULT CASES
   task automatic run_faults();
     string names [$];
     logic [31:0] status;
     logic [31:0] test_cycles;
+    logic [3:0] stored;
     longint compared;
+    int analyzed_cases;
     watchdog_cycles = 200000;
+    analyzed_cases = 0;
     read_index(names);
     check(names.size() >= 13, $sformatf("tests/cases/index.txt lists %0d cases", names.size()));
     foreach (names[number]) begin
@@ -79,6 +95,15 @@
       read_register(TEST_CYCLES_ADDRESS, test_cycles);
       compare_expected(names[number]);
 
+      // A domain that holds entries and did not overflow is analyzed entry by entry, which takes more
+      // than a hundred cycles, so back-to-back STATUS polls must see ANALYZING.
+      check(testing_polls > 0, $sformatf("case %s: no STATUS poll saw TESTING", names[number]));
+      stored = domains_with_data_faults() & ~compared_status[15:12];
+      if (stored != '0) begin
+        check(analyzing_polls > 0, $sformatf("case %s: no STATUS poll saw ANALYZING (%0d polls saw TESTING)", names[number], testing_polls));
+        analyzed_cases++;
+      end
+
       // repaired access through remap and steering, on the domains reported repairable
       forget_lines();
       compared = compared_reads;
@@ -86,9 +111,11 @@
       if (check_mask != '0)
         check_all_lines();
       check_mask = '1;
-      $display("case %s: %0d faults, TEST_CYCLES %0d, %0d line reads compared on the repairable domains %s",
-               names[number], fault_count, test_cycles, compared_reads - compared, domain_bits(compared_status[11:8]));
+      $display("case %s: %0d faults, TEST_CYCLES %0d, STATUS polls with TESTING %0d and ANALYZING %0d, %0d line reads compared on the repairable domains %s",
+               names[number], fault_count, test_cycles, testing_polls, analyzing_polls, compared_reads - compared,
+               domain_bits(compared_status[11:8]));
     end
+    check(analyzed_cases >= names.size() / 2, $sformatf("only %0d cases held stored fails", analyzed_cases));
     clear_faults();
   endtask
 
