@@ -108,6 +108,52 @@ signoff: final power-sources
 	$(MAKE) --no-print-directory scan-shift check-targets fourstate TARGET_ODB=$(RESULTS)/6_final.odb \
 	  SCAN_ODB=$(RESULTS)/6_final.odb
 
+# HAND-OFF VIEWS
+# The views of one routed revision in build/handoff/REVISION. The ECO revision passes its own name and
+# results folder. Each corner's timing model gets a session of its own, because with several corners
+# loaded write_timing_model can give the fast model the slow corner's clock-to-output delay.
+REVISION ?= $(DESIGN)
+REVISION_RESULTS ?= $(RESULTS)
+HANDOFF := build/handoff/$(REVISION)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) \
+	$(DESIGN).v $(DESIGN)_power.v $(DESIGN).spef $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
+
+# One session with its own log, whose end is shown when it fails; a check's findings are shown always.
+define handoff_session
+openroad -no_init -exit -threads 2 $(1) > $(HANDOFF)/logs/$(2).log 2>&1 || { tail -n 20 $(HANDOFF)/logs/$(2).log; exit 1; }; \
+grep '^check_handoff' $(HANDOFF)/logs/$(2).log || true
+endef
+
+.PHONY: handoff
+handoff: export HANDOFF_DIR := $(HANDOFF)
+handoff: export HANDOFF_ODB := $(REVISION_RESULTS)/6_final.odb
+handoff:
+	test -s $(REVISION_RESULTS)/6_final.odb
+	test -s $(REVISION_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
+	cp $(REVISION_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	$(call handoff_session,flow/handoff_layout.tcl,layout)
+	for corner in $(HANDOFF_CORNERS); do \
+	  export HANDOFF_CORNER=$$corner; $(call handoff_session,flow/handoff_timing.tcl,timing_$$corner); \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  export HANDOFF_MODE=$$mode; $(call handoff_session,flow/handoff_constraints.tcl,constraints_$$mode); \
+	done
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ ! -s $(HANDOFF)/$$view ]; then echo "handoff: $$view is missing or empty"; exit 1; fi; \
+	done
+	cmp $(REVISION_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	export HANDOFF_CHECK=liberty; $(call handoff_session,scripts/check_handoff.tcl,check_liberty)
+	export HANDOFF_CHECK=netlist HANDOFF_NETLIST=$(DESIGN).v HANDOFF_LEF=$(DESIGN).lef HANDOFF_SPEF=$(DESIGN).spef \
+	  HANDOFF_SDC=$(DESIGN)_func.sdc; $(call handoff_session,scripts/check_handoff.tcl,check_func)
+	export HANDOFF_CHECK=netlist HANDOFF_NETLIST=$(DESIGN).v HANDOFF_SPEF=$(DESIGN).spef HANDOFF_SDC=$(DESIGN)_shift.sdc; \
+	  $(call handoff_session,scripts/check_handoff.tcl,check_shift)
+	export HANDOFF_CHECK=netlist HANDOFF_NETLIST=$(DESIGN)_power.v HANDOFF_POWER=1; \
+	  $(call handoff_session,scripts/check_handoff.tcl,check_power)
+
 # POWER GRID
 .PHONY: power-sources power-grid
 power-sources: floorplan

@@ -62,10 +62,14 @@ set axi_scan_input [get_ports {scan_in[15]}]
 set axi_scan_output [get_ports {scan_out[15]}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk aclk rst_n aresetn scan_en scan_in[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $router_inputs
+# The timing views are written with port_drivers set to 0, because write_timing_model counts the clock
+# port's driving cell into every arc of the model.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk aclk rst_n aresetn scan_en scan_in[*]}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $router_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $axi_inputs
+}
 set_load 4 $router_outputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $axi_inputs
 set_load 8 $axi_outputs
 set_load 8 [get_ports {scan_out[*]}]
 

@@ -81,25 +81,54 @@ Scan
 Hand-off views
 --------------
 
-The Makefile builds the following views for each revision from a clean checkout. None of them is committed.
+``make handoff`` writes the views of one routed revision into ``build/handoff/REVISION/`` from its ``6_final.odb`` and ``6_final.gds``, so ``make final`` must have run first. The base revision ``bira_tile`` is the default. The ECO revision passes its own name and results folder (``make handoff REVISION=bira_tile_eco REVISION_RESULTS=FOLDER``). None of the views is committed. Every file is named after the cell ``bira_tile``, which both revisions keep.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
+   * - File
+     - View
+     - Made by
+   * - ``bira_tile.gds``
      - the routed tile with the kit's standard cells and macros merged in
-   * - LEF
-     - an abstract of the routed tile with its pins, obstructions and the VDD and VSS pins on M9
-   * - Liberty
-     - a timing model of the routed tile at each sign-off corner in functional mode, whose macro figures rest on the typical-only model and are estimates
-   * - netlist
-     - the final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - the parasitics extracted from the routed tile
-   * - SDC
-     - the constraints by mode (``func`` and ``shift``), as used for sign-off
+     - a copy of the flow's ``6_final.gds``
+   * - ``bira_tile.lef``
+     - an abstract with the signal pins on M4, the VDD and VSS pins on the M9 straps, and obstructions over the whole tile on M1 to M9
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``bira_tile_SS.lib``, ``bira_tile_TT.lib``, ``bira_tile_FF.lib``
+     - a timing model at each sign-off corner in functional mode, in ps and fF
+     - ``write_timing_model``, one OpenROAD session for each corner, with that corner's Liberty and the SPEF below
+   * - ``bira_tile.v``
+     - the final netlist with the scan chains stitched, without fillers, decaps and taps
+     - ``write_verilog``
+   * - ``bira_tile_power.v``
+     - the same netlist with every physical cell and the VDD and VSS connections, for LVS at the chip
+     - ``write_verilog -include_pwr_gnd``
+   * - ``bira_tile.spef``
+     - the parasitics of the routed tile, for every corner
+     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
+   * - ``bira_tile_func.sdc``, ``bira_tile_shift.sdc``
+     - the constraints by mode as used for sign-off, in ps and fF
+     - ``write_sdc`` after the mode's SDC is read on the routed tile
+
+We write the views with the following settings:
+
+- The clocks are propagated through the routed tree, so every arc of a timing model counts from the clock pin and includes the tile's own insertion delay. The models carry the minimum and maximum clock tree path of ``clk`` and ``aclk``, and the chip's tree must balance against them.
+- Each model is written in its own session, because with several corners loaded ``write_timing_model`` can give the fast model the slow corner's clock-to-output delay, which would hide hold misses at the chip.
+- The models are written from ``constraints/bira_tile_views.sdc``, which is the functional mode without the port drivers. ``write_timing_model`` counts the clock port's driving cell into every arc, and the chip's own driver would then be counted twice. The tool also sets the port delays, loads and derates aside while it builds a model, so the models contain no OCV derate and the chip applies its own.
+- ASAP7 has one set of extraction rules, so one SPEF serves SS, TT and FF. It is read for each corner (``read_spef -corner``).
+- The SDCs are read after the clock tree, as the flow does from clock tree synthesis on. Each port budget then counts from the register nearest the mean clock arrival at SS and FF, which the SDC names with ``-reference_pin``. The written files keep the port drivers, loads, derates and case analysis, and they need no other file of this project. The SRAM derates name the Liberty cells ``fakeram7_256x32`` and ``fakeram7_256x34`` in libraries of the same names.
+- The SRAM figures in every timing view rest on the macros' typical-only model and are estimates.
+
+The target fails when a view is missing or empty. It then checks each view once, in fresh sessions, and fails on any finding:
+
+- The three models read back, and the clock-to-output delay of ``rtr_rdata[0]`` and ``axi_rdata[0]`` falls from SS to TT to FF and stays below the core period.
+- ``bira_tile.v`` links with the kit's LEF and SS Liberty. The abstract reads back with exactly the netlist's ports as signal pins, VDD and VSS, and obstructions.
+- The SPEF reads back, and every driver with a load is annotated. The drivers without one are the outputs of the clock tree's dummy loads and the unread AXI inputs.
+- Each SDC reads on the netlist without a warning, and the worst SS slack it gives is printed for comparison with sign-off.
+- ``bira_tile_power.v`` links, and every cell other than an SRAM has its supply pins on VDD and VSS. The SRAMs' Liberty has no supply pins, so only their two supply connections each are counted in the file.
+
+The logs of every session are kept in ``build/handoff/REVISION/logs/``.
 
 Revisions
 ---------

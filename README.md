@@ -70,7 +70,8 @@ rebuilds the tile from a clean checkout to GDS, runs the whole sign-off command 
 (`build/signoff/bira_tile`), then the scan shift simulation, the SLVT and utilization checks on the final
 database and the four-state run. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make image`, `make image-final`, `make power-grid`, `make scan-shift`, `make eco-guard-test` (the ECO's guards on
-planted faults, then the finishing stage again), and
+planted faults, then the finishing stage again), `make handoff` (the hand-off views of a routed revision, listed in
+the integration notes), and
 `python3 model/generate_cases.py` to regenerate the test cases.
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD with
@@ -104,6 +105,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 | `scripts/check_utilization.tcl`: 50% starting utilization, 1.6:1 core | the floorplan's core made 4% taller in memory, in every CI run |
 | `flow/eco_route.tcl` guards: no cell moved, added or removed, every change a Vt twin, no wire lost | `make eco-guard-test`: one cell shifted by a site after the repair, and one swapped cell's wire taken off after the swaps (run by hand once; the stage then runs again clean) |
 | `scripts/scan_shift.sh`: a pattern through every stage of all 16 chains of the database | one scan link cut at run time (`SCAN_FAULT=break:5:400`), in every `make signoff`; a swapped pair and an added inverter were also caught once by hand |
+| `scripts/check_handoff.tcl`: the views of `make handoff` read back; clock-to-output falls from SS to TT to FF, the abstract's pins are the netlist's ports, every loaded net has parasitics, the SDCs match the netlist, every cell's supply is connected | an FF model replaced by the SS one, a truncated TT model, an abstract without `rtr_rdata[5]`, an SDC line naming a missing port, a SPEF without one loaded net, and power netlists with one decap's VDD and one SRAM's VSS taken out (run by hand once) |
 
 ## Open items and known weaknesses
 
