@@ -1,7 +1,7 @@
 Design review
 =============
 
-The tile's architecture was worked through case by case before design work, against area and pin counts, timing budgets across boundaries and corners, clocking, the power grid and the design's hazards. Rows 1 to 13 are the findings of that review. Rows 14 to 18 come from a second reading of the same architecture. Each fix is now part of the Lauenburg-BIRA tile specification or the Lauenburg-BIRA tile interface.
+The tile's architecture was worked through case by case before design work, against area and pin counts, timing budgets across boundaries and corners, clocking, the power grid and the design's hazards. Rows 1 to 13 are the findings of that review. Rows 14 to 18 come from a second reading of the same architecture. Each fix is now part of the Lauenburg-BIRA tile specification or the Lauenburg-BIRA tile interface. Rows 19 to 26 come from a review of the first routed tile (run route-2) and of its tests, and their fixes are in the flow and the testbench.
 
 The runs named in the last column exist and pass, except the ECO sign-off run and the whole sign-off run in both modes, which come with the ECO and the routed tile and are the planned cover of their rows.
 
@@ -114,3 +114,43 @@ The main testbench cannot plant faults in spare-row flops, because they are flop
      - serious
      - A repair-register write returns SLVERR and changes nothing while BUSY is 1, from the core taking START until DONE, as well as while the port is not closed.
      - bench: review
+   * - 19
+     - Two gated global-row trees of domain 1 had leaf buffers at the tree builder's branch points, up to 53 um from registers spread over four subarrays, so 13 clock pins read up to 76.6 ps of slew at TT against the kit's 60 ps.
+     - sign-off failure
+     - Registers farther than 30 um from their leaf buffer get a buffer of their own at their centre, driven from the leaf's input (60 added and 6 moved).
+     - run route-3: sign-off clocks
+   * - 20
+     - 32 data pins passed the 320 ps slew limit at SS once extracted, behind weak drivers on nets of 64 to 114 um, where global routing had estimated 200 to 309 ps (up to 1.65 times less).
+     - sign-off failure
+     - Slew repair at global route aims 40% under the limit.
+     - run route-3: sign-off electrical
+   * - 21
+     - Setup at SS was met by 2.2 ps at global route and missed by 10.6 ps after extraction, on the analyzer's select fan-out (26 cells, a 48-load buffer).
+     - sign-off failure
+     - Setup repair at global route keeps 25 ps in hand, and the threshold-voltage ECO on the routed tile stays the last step.
+     - run route-3: sign-off slack
+   * - 22
+     - Hold was +2.4 ps at FF on scan paths into subarray spare-row flops.
+     - minor
+     - None needed. Hold repair keeps 10 ps in hand after the tree and at global route, and every mode and corner must stay at 0 or better.
+     - run route-3: sign-off slack
+   * - 23
+     - The fail store's clock gate with its clock input inverted survived the mutant check, because it only shifts the store's updates by half a cycle.
+     - moderate
+     - A clock gate probe in the probe bench fails when a gated clock rises while the core clock is low, and a mirror store on the ungated clock is compared before every rising edge.
+     - sign-off mutants (30 of 30)
+   * - 24
+     - Faults in spare-row flops could not be planted, so a bad spare row was never shown to be marked bad and skipped.
+     - moderate
+     - The probe bench forces stuck bits onto local and global spare-row flops.
+     - probe bench: spare_rows, cases spare_rows and spare_rows_every
+   * - 25
+     - The global-sparse flag on line entries and 'not covered' in the analyzer's step 3 each had two readings in the specification.
+     - moderate
+     - Both are settled in the specification as the RTL and model have them. The two design weaknesses this showed are listed in the README.
+     - bench: faults, cases global_sparse_line_entry and global_sparse_covered
+   * - 26
+     - TEST_CYCLES saturation and the ANALYZING status were never exercised.
+     - minor
+     - The faults run requires a STATUS poll that sees ANALYZING. Saturation cannot be reached from the ports in any test (at most about 200,000 cycles), so the probe bench presets the count.
+     - bench: faults; probe bench: test_cycles
