@@ -4,8 +4,8 @@ Runs
 Every run below is a full-size run of ``bira_tile``, on 8 threads up to the clock tree; routing and
 finishing run on 12 threads from run route-2 on. Figures from placed databases use ideal clocks,
 placement parasitics, 5% OCV, 35 ps setup uncertainty and the typical-only SRAM Liberty with its 10%
-derate, so they are estimates. Hold is the ideal-clock figure at SS for placed runs. Runs route-2 and
-route-2-eco are routed and carry the whole sign-off run's figures (extracted, per mode and corner).
+derate, so they are estimates. Hold is the ideal-clock figure at SS for placed runs. Runs route-2,
+route-2-eco and route-3 are routed and carry the whole sign-off run's figures (extracted, per mode and corner).
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,23 @@ route-2-eco are routed and carry the whole sign-off run's figures (extracted, pe
      - 93,813
      - 13,246 / 55.8%
      - route_full.rst
+   * - grt-trial-3
+     - d1a353a, flow of ac9e00d; route-2's cached placement
+     - clock trees and global routing (trial)
+     - +27.0 / 0 at global route
+     - +1.2 at global route
+     - 0
+     - not run
+     - 95,083
+     - not read
+     - route_3.rst
+   * - route-3
+     - d1a353a, flow of c9e4530; ``make signoff`` from a clean checkout
+     - GDS; whole sign-off run (SIGNOFF PASS at 85c488a on the same database)
+     - +32.0 / 0 at SS (sign-off)
+     - +1.2 at FF (sign-off)
+     - 0 after global routing
+     - 0 router violations after 6 iterations; sign-off deck 0
+     - 95,083
+     - 13,457 / 56.4%
+     - route_3.rst

@@ -11,46 +11,51 @@ must-repair ECO on the same layout.
 
 ![routed tile](runs/bira_tile_route.png)
 
-The picture shows the routed tile (run route-2): four domain bands stacked south to north, each with two
+The picture shows the routed tile (run route-3): four domain bands stacked south to north, each with two
 face-to-face macro pairs and the fail store between them, and the global column macro on the east edge.
 The placed tile is in `runs/bira_tile_place.png`.
 
 ## Status
 
-Not signed off. The tile is routed at full size with 0 detailed-route violations, written to GDS, and
-judged by a whole sign-off run in both modes and all three corners: run route-2 (RTL d1a353a, flow of
-commit fdd87f4) and run route-2-eco (the same routed database through the timing ECO of commit a74dee3),
-recorded in `runs/route_full.rst`. The run on route-2-eco ends SIGNOFF OPEN: 27 checks pass, and the two
-that fail stand in `signoff/pending`: 32 data pins over the 320 ps slew limit at SS, and 13 clock pins
-over the kit's 60 ps clock-pin slew at TT. Both need wire changes, and the ECO that changes wires did not
-route; the next attempt fixes them before detailed routing.
+The base revision passes the whole sign-off command: SIGNOFF PASS at `bira_tile`, 29 checks passed, at
+commit 85c488a on the database and GDS of run route-3, with `signoff/pending` empty. The design as a
+whole is not signed off yet, because the ECO revision is not built and because no single `make signoff`
+has ended in SIGNOFF PASS. Route-3 is one
+`make signoff` from a clean checkout of commit c9e4530 (2 h 48 min on this machine). Its own sign-off
+step ended SIGNOFF FAIL only because the two pending rows written for route-2's misses had nothing left
+under them; commit 85c488a removed them and changed no flow input. The project's own checks (scan
+shift, SLVT, utilization, four-state) pass on route-3's database. Run records: `runs/route_3.rst`, and
+`runs/route_full.rst` for the earlier routed runs. The ECO revision `bira_tile_eco` is not built yet:
+its RTL, model and bench patches, its store proof and its netlist patch are in place (`eco/`,
+`scripts/eco_patch.py`), the layout stage is not.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit message.
 
 | target (specification) | measured | run |
 |---|---|---|
-| setup at SS with 5% OCV, 35 ps uncertainty | `func` SS / TT / FF: +14.4 / +242.2 / +309.4 ps; `shift`: +7,240 / +7,400 / +7,485 ps (sign-off, extracted); TNS 0 in every mode and corner, as no endpoint misses; route-2 before the ECO read -10.6 ps at SS (TNS -15.3 ps in the flow's extraction) | route-2-eco; route-2 |
-| hold at SS and FF, 8 ps uncertainty | `func` and `shift` alike: +21.5 ps at SS, +11.7 at TT, +2.4 at FF (sign-off, both modes); TNS 0 | route-2-eco |
-| clock trees, port registers (kit rule: 5% of the period) | `core_clk` port registers within 46.4 ps of the mean at SS (limit 58.8 ps), `axi_clk` within 3.0 ps; clock-pin slew at TT: 13 of 13,901 pins over 60 ps, worst 76.6 ps (open) | route-2-eco |
-| slew 320 ps at SS | 32 pins over at SS, worst 360.7 ps; none at TT and FF (worst 317.5 and 317.7 ps) (open) | route-2-eco |
-| SLVT at most 28% of cells | 18.68% of 93,813 cells in the final database (`scripts/check_slvt.tcl`) | route-2-eco |
-| 1.6:1 rectangle, 50% starting utilization | 151.285 x 240.760 um die (36,423 um2), core 149.094 x 238.410 um (35,546 um2), 1.599:1, 50.05% at the start (`scripts/check_utilization.tcl`); 55.8% in sign-off's count of the routed tile (cells 13,246 um2, macros 6,352 um2) | route-2 |
-| signals on M1 to M7, power on M8 and M9 | 0 global-route overflow (M2 40.0%, M3 52.1%); 0 detailed-route violations after 5 iterations; 0 nets above M7; `scripts/check_floorplan.tcl` 70 of 70 items on the placed database | route-2 |
-| DRC, LVS, antenna | sign-off deck: 0 violations on 80 of the die's 400 windows (57,051 markers in 18 rules that stock blocks also break, not judged); LVS by tracing metal and vias to the pins (the kit has no LVS deck): 0 shorts, 0 opens; antennas: the kit has no antenna rules, the flow's check found 0 | route-2-eco |
-| static IR drop at most 3% per rail | VSS 1.36% (9.51 mV), VDD 1.28% (8.95 mV) (sign-off, fed at the bump points) | route-2-eco |
-| power | 90.9 mW at TT on the bench run `workload`, 66.8 mW of it the macros' Liberty figures, 2.6 mW leakage | route-2-eco |
-| placed cells: about 52,000 in the requirements (an estimate), 86,000 in the corrected planned size of the specification (section Size, at 16 dependent entries) | 85,567 placed at the frozen RTL; 93,813 in the routed tile, after the clock trees and hold repair | ci-d1a353a, route-2 |
+| setup at SS with 5% OCV, 35 ps uncertainty | `func` SS / TT / FF: +32.0 / +260.7 / +322.5 ps; `shift`: +7,227 / +7,388 / +7,476 ps (sign-off, extracted); TNS 0 in every mode and corner; the flow's threshold-voltage ECO found nothing to swap | route-3 |
+| hold at SS and FF, 8 ps uncertainty | `func` and `shift` alike: +17.7 ps at SS, +10.9 at TT, +1.2 at FF; TNS 0 | route-3 |
+| clock trees, port registers (kit rule: 5% of the period) | `core_clk` port registers within 44.2 ps of the mean at SS (limit 58.8 ps), `axi_clk` within 9.8 ps; clock-pin slew at TT: worst 45.5 ps, 0 of 13,901 pins over 60 ps | route-3 |
+| slew 320 ps | worst 252.7 ps at SS, 220.9 at TT, 222.4 at FF; capacitance worst 11.7 of 23.0 fF | route-3 |
+| SLVT at most 28% of cells | 18.69% of 95,083 cells in the final database (`scripts/check_slvt.tcl`) | route-3 |
+| 1.6:1 rectangle, 50% starting utilization, die at most 36,430 um2 | 151.285 x 240.760 um die (36,423 um2), core 149.094 x 238.410 um (35,546 um2), 1.599:1, 50.05% at the start (`scripts/check_utilization.tcl`); 56.4% in sign-off's count of the routed tile (cells 13,457 um2, macros 6,352 um2) | route-3 |
+| signals on M1 to M7, power on M8 and M9 | 0 global-route overflow (M2 40.1%, M3 52.1%); 0 detailed-route violations after 6 iterations; 0 nets above M7; 851,824 um of wire | route-3 |
+| DRC, LVS, antenna | sign-off deck: 0 violations in 258 rules (57,355 markers in rules that stock blocks also break, not judged); LVS by tracing metal and vias to the pins (the kit has no LVS deck): 0 shorts, 0 opens; antennas: the kit has no antenna rules | route-3 |
+| static IR drop at most 3% per rail | VSS 1.35% (9.42 mV), VDD 1.29% (9.04 mV) (sign-off, fed at the bump points) | route-3 |
+| power | 91.1 mW at TT on the bench run `workload`, 66.8 mW of it the macros' Liberty figures, 2.6 mW leakage | route-3 |
+| placed cells: about 52,000 in the requirements (an estimate), 86,000 in the corrected planned size of the specification (section Size, at 16 dependent entries) | 85,567 placed at the frozen RTL; 95,083 in the routed tile, after the clock trees, the leaf buffers, slew repair and hold repair | ci-d1a353a, route-3 |
 | one line per cycle (`FIGURE line_rate`) | 1.0 | bench `workload`, commit d1a353a |
 | clean tile test and analysis within 3,000 cycles (`FIGURE clean_test_cycles`) | 2,580 | bench `clean`, commit d1a353a |
 | restructured fail store equal to the reference at every port and cycle | proved, 149 s at 16 dependents | `scripts/prove_store.sh`, commit 82e7656 |
-| bench coverage of all runs, 90% of lines and of branches | 98.9% of lines, 98.7% of branches (sign-off `coverage`), in CI | route-2 |
-| gate-level simulation of the routed netlist | 11 bench runs from 4 starts each pass on the synthesized and on the final netlist (sign-off `gatesim`, 22 of 22) | route-2-eco |
-| scan: 16 chains flushed through every stage | 16 of 16 chains, 13,884 scan flops, 1,902 shifts each (`scripts/scan_shift.sh` on `6_final.odb`) | route-2-eco |
+| bench coverage of all runs, 90% of lines and of branches | 98.9% of lines, 98.7% of branches (sign-off `coverage`, probe bench included); mutants 30 of 30 and 20 of 20 | route-3 at 85c488a |
+| gate-level simulation of the routed netlist | 11 bench runs from 4 starts each pass on the synthesized and on the final netlist (sign-off `gatesim`, 22 of 22) | route-3 |
+| scan: 16 chains flushed through every stage | 16 of 16 chains, 13,884 scan flops, 1,902 shifts each (`scripts/scan_shift.sh` on `6_final.odb`) | route-3 |
 
-Stage runtimes (route-2, from the flow's logs): synthesis 4.0 min, floorplan 1.0 min, placement 8.6 min,
-clock trees 6.5 min (8 threads); global routing 12.3 min, detailed routing 77.2 min, finishing 5.8 min
-(12 threads); the ECO 4 min; a whole sign-off run 27 min on 10 jobs. Figures from sign-off rest on the
+Stage runtimes (route-3, from the flow's logs): synthesis 4.3 min, floorplan 1.4 min, placement 10.2
+min, clock trees 6.7 min (8 threads); global routing 20.1 min, detailed routing 82.1 min (35.8 GB),
+finishing with the ECO 11.1 min (12 threads); a whole sign-off run 31 min on 8 jobs; `make signoff` in
+all 2 h 48 min. Figures from sign-off rest on the
 typical-only fakeram Liberty for every path that touches a macro.
 
 ## Building and testing
@@ -109,28 +114,27 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 
 ## Open items and known weaknesses
 
-- The tile places 85,567 cells at the frozen RTL and holds 93,813 once routed, against the planned
-  52,000. The fail stores (about 6,100 cells each at 16 dependents), the column steering of the 16
-  subarray slices and the five-entry fail queues are the largest parts. Nothing is padded or removed to
-  change the figure; it stands in `signoff/pending`.
-- Slew: 32 data pins sit over the 320 ps limit at SS once the routed wires are extracted (worst
-  `place8113/A`, 360.7 ps). Repair at global route saw 15. The flow's repairs before detailed routing
-  keep no slew margin yet.
-- Clock-pin slew: three leaves of the gated global-row trees in domain 1 reach registers 45 to 53 um
-  from their buffer, and the wire gives 13 clock pins up to 76.6 ps at TT against the kit's 60 ps. Splitting those leaves worked on the routed database, but the ECO that changes wires did not
-  route (next item).
-- ECO with wire changes: on a routed database, this OpenROAD's detailed router rerouted the whole tile
-  over its own wires (2.6 million violations at 60% of its first pass, 43.6 GB), and with the guides
-  taken off the untouched nets it stopped on signal 11. Threshold-voltage swaps in a session without
-  the global router keep every wire; a swap in a session with it takes the wires off the cell's nets.
-  `flow/eco_wires_trial.tcl` keeps the attempt; the flow does not source it. The ECO's guards fail on
-  the planted faults of `make eco-guard-test` (a moved cell, a lost wire); the instance-count and
-  Vt-twin guards have no planted fault yet.
-- CI's flow ends at placement. `make signoff` builds to GDS and runs the whole sign-off command and the
-  own checks; from an empty build folder that takes about two and a half hours on this machine, so it
-  is not part of CI. Runs route-2 and route-2-eco ran its parts one by one (`make route`, `make final`,
-  `make power-sources`, the sign-off command, `make scan-shift`, `make check-targets`,
-  `make fourstate`); the target itself has not been run in one go.
+- The tile places 85,567 cells at the frozen RTL and holds 95,083 once routed, against the 52,000 that
+  the requirements estimate and the 86,000 of the corrected planned size. The fail stores (about 6,100
+  cells each at 16 dependents), the column steering of the 16 subarray slices and the five-entry fail
+  queues are the largest parts. Nothing is padded or removed to change the figure.
+- Hold at FF is +1.2 ps in both modes (route-3), on a fail store path. Hold repair reaches +10 ps at
+  global route, and the legalization and incremental routing after it take most of that back.
+- The slowest clock pins (45.5 ps at TT) sit on leaves that also clock an SRAM; the SRAMs share the
+  nearest register leaf rather than having leaves of their own.
+- Route-3's own `make signoff` ended SIGNOFF FAIL on two pending rows that had nothing left under them,
+  so make stopped before the own checks, which ran by hand on the same database. A `make signoff` of
+  the final commit from a clean checkout, in one go, has not been run. It takes about 2 h 50 min on
+  this machine and is not part of CI, whose flow ends at placement.
+- ECO with wire changes: the incremental route of a 120-buffer patch on route-2's database routed only
+  the new nets (`runs/eco_route_trial.rst`) but was stopped before it reached 0 violations. Why the earlier
+  trial rerouted the whole tile instead was not established. The ECO revision's layout
+  stage is not written yet, and `flow/eco_incremental_trial.tcl` is a trial outside the flow. The
+  threshold-voltage ECO's guards fail on the planted faults of `make eco-guard-test` (a moved cell, a
+  lost wire); the instance-count and Vt-twin guards have no planted fault yet.
+- The ECO netlist patch (`scripts/eco_patch.py`) adds 235 cells and removes 102, against the
+  specification's estimate of 136 added. Its net matching is by simulation alone, and its proof is
+  against the ECO-synthesized stores, not the RTL; the patch has not been timed.
 - Gate-level simulation of the routed netlist passes all 22 items, the bench run `review` included; the
   `shift_exit` flops of commit d1a353a block the macro write on the first edge after scan shifting that
   failed on the clock-tree netlist before the freeze. The clock-tree netlist of the frozen RTL also
