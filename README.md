@@ -73,10 +73,14 @@ on the placed database. Each own check also runs once on its deliberate bad inpu
 
 rebuilds the tile from a clean checkout to GDS, runs the whole sign-off command on it
 (`build/signoff/bira_tile`), then the scan shift simulation, the SLVT and utilization checks on the final
-database and the four-state run. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, `make image`, `make image-final`, `make power-grid`, `make scan-shift`, `make eco-guard-test` (the ECO's guards on
-planted faults, then the finishing stage again), `make handoff` (the hand-off views of a routed revision, listed in
-the integration notes), and
+database and the four-state run. Other targets: `make synth`, `make floorplan`, `make place`,
+`make cts`, `make route`, `make final`, `make image`, `make image-final`, `make power-grid`,
+`make scan-shift`, `make eco-guard-test` (the threshold-voltage ECO's guards on planted faults, then
+the finishing stage again), `make handoff` (the hand-off views of a routed revision, listed in the
+integration notes), `make eco-src` (the ECO revision's sources, patched from `eco/patches` into
+`build/eco/src`), `make eco-prove` (the store proof on the patched store and reference),
+`python3 scripts/eco_patch.py --self-test` (the ECO's netlist patch, its proof, and the proof's failure
+on a planted fault; it reads the base and ECO synthesized netlists), and
 `python3 model/generate_cases.py` to regenerate the test cases.
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD with
