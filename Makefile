@@ -209,3 +209,16 @@ eco-src:
 
 eco-prove: eco-src
 	PROOF_DIR=$(CURDIR)/build/eco/proof $(ECO_SOURCE)/scripts/prove_store.sh
+
+# The ECO revision's netlist from the patched copy, synthesized as the base is, and the gate-level patch
+# that scripts/eco_patch.py derives from it and the base netlist, with its proof.
+ECO_SYNTH := build/eco/synth
+ECO_NETLIST := $(ECO_SYNTH)/results/asap7/$(DESIGN)/base/1_2_yosys.v
+
+.PHONY: eco-synth eco-patch
+eco-synth: eco-src
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(ECO_SOURCE)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ECO_SYNTH) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' synth
+
+eco-patch: eco-synth synth
+	python3 scripts/eco_patch.py --base $(RESULTS)/1_2_yosys.v --eco $(ECO_NETLIST) --out build/eco_patch --self-test
