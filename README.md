@@ -79,8 +79,9 @@ database and the four-state run. Other targets: `make synth`, `make floorplan`, 
 the finishing stage again), `make handoff` (the hand-off views of a routed revision, listed in the
 integration notes), `make eco-src` (the ECO revision's sources, patched from `eco/patches` into
 `build/eco/src`), `make eco-prove` (the store proof on the patched store and reference),
-`python3 scripts/eco_patch.py --self-test` (the ECO's netlist patch, its proof, and the proof's failure
-on a planted fault; it reads the base and ECO synthesized netlists), and
+`make eco-synth` (the ECO revision's netlist), `make eco-patch` (the gate-level patch of
+`scripts/eco_patch.py` from the base and ECO netlists, its proof, and the proof's failure on a planted
+fault; about 15 minutes), and
 `python3 model/generate_cases.py` to regenerate the test cases.
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD with
