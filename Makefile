@@ -222,3 +222,54 @@ eco-synth: eco-src
 
 eco-patch: eco-synth synth
 	python3 scripts/eco_patch.py --base $(RESULTS)/1_2_yosys.v --eco $(ECO_NETLIST) --out build/eco_patch --self-test
+
+# ECO LAYOUT
+# The functional ECO on the base routed database, as the flow variant eco of its own build folder. The
+# first session applies the patch, places and legalizes the new cells, hangs the new flops on the store's
+# clock leaves, stitches them into the chains and routes globally; the second routes the touched nets in
+# detail. The finishing steps of the flow then write the revision's final database, netlist and GDS.
+# Detailed routing on the whole tile needs about 15 GB at 4 threads.
+ECO_BUILD := build/bira_tile_eco
+ECO_VARIANT := eco
+ECO_RESULTS := $(ECO_BUILD)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_LOGS := $(ECO_BUILD)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_BASE_ODB ?= $(RESULTS)/6_final.odb
+ECO_PATCH ?= build/eco_patch/patch.json
+ECO_ROUTE_THREADS ?= 4
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(ECO_BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_ROUTE_THREADS) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: eco-layout eco-final
+eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+
+# flow/eco_extra_nets.txt names untouched nets whose wires go too, because the detailed router stopped on
+# a pin of theirs without an access point (DRT-1231).
+$(ECO_RESULTS)/6_1_eco_grt.odb: $(ECO_BASE_ODB) $(ECO_PATCH) flow/eco_functional.tcl flow/eco_extra_nets.txt
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_CHAINS=$(dir $(ECO_BASE_ODB))scan_chains.txt ECO_PATCH=$(ECO_PATCH) \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_CELL_LIMIT=300 ECO_EXTRA_NETS=flow/eco_extra_nets.txt \
+	  openroad -no_init -exit -threads $(ECO_ROUTE_THREADS) flow/eco_functional.tcl 2>&1 \
+	  | tee $(ECO_LOGS)/6_1_eco_place.log
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_eco_grt.odb flow/eco_functional_route.tcl
+	ECO_RESULTS=$(ECO_RESULTS) ECO_WORKER_SIZE=21 ECO_MARKER_PASSES=16 \
+	  openroad -no_init -exit -threads $(ECO_ROUTE_THREADS) flow/eco_functional_route.tcl 2>&1 \
+	  | tee $(ECO_LOGS)/6_1_eco_route.log
+	cp $(dir $(ECO_BASE_ODB))6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+eco-final: eco-layout
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds && test -s $(ECO_RESULTS)/6_final.v
+
+# Every chain of the ECO revision must shift through each stage, the new flops included, and a chain with
+# one link cut must fail.
+.PHONY: eco-scan-shift
+eco-scan-shift:
+	SCAN_DIR=$(ECO_BUILD)/scan scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt
+	SCAN_DIR=$(ECO_BUILD)/scan/fault SCAN_FAULT=break:5:400 scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_RESULTS)/scan_chains.txt; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "eco-scan-shift: the cut chain gave exit $$status, expected 1"; exit 1; fi; \
+	  echo "eco-scan-shift: the cut chain fails as it must"
