@@ -27,7 +27,8 @@ under them; commit 85c488a removed them and changed no flow input. The project's
 shift, SLVT, utilization, four-state) pass on route-3's database. Run records: `runs/route_3.rst`, and
 `runs/route_full.rst` for the earlier routed runs. The ECO revision `bira_tile_eco` is not built yet:
 its RTL, model and bench patches, its store proof and its netlist patch are in place (`eco/`,
-`scripts/eco_patch.py`), the layout stage is not.
+`scripts/eco_patch.py`). The first run of its layout stage added 447 cells, over the 300 allowed, and
+its detailed route did not finish (`runs/eco_first.rst`).
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit message.
@@ -134,7 +135,9 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 - ECO with wire changes: the incremental route of a 120-buffer patch on route-2's database routed only
   the new nets (`runs/eco_route_trial.rst`) but was stopped before it reached 0 violations. Why the earlier
   trial rerouted the whole tile instead was not established. The ECO revision's layout
-  stage is not written yet, and `flow/eco_incremental_trial.tcl` is a trial outside the flow. The
+  stage (`make eco-layout`) reads the patch cut against the synthesized netlist, so 212 base cells that
+  the routed database no longer holds under those names were copied in, and `flow/eco_incremental_trial.tcl`
+  is a trial outside the flow. The
   threshold-voltage ECO's guards fail on the planted faults of `make eco-guard-test` (a moved cell, a
   lost wire); the instance-count and Vt-twin guards have no planted fault yet.
 - The ECO netlist patch (`scripts/eco_patch.py`) adds 235 cells and removes 102, against the
