@@ -42,13 +42,13 @@ Clocks
 - ``clk`` is the core clock (``core_clk``, 850 MHz, 1,176 ps). ``aclk`` is the AXI clock (``axi_clk``, 425 MHz), made by dividing ``clk`` by two outside the tile.
 - The two must arrive at the tile's pins with their rising edges aligned. The tile has no synchronizers and times all paths between the clocks as synchronous, with a window of 1,176 ps and the same 35 ps setup and 8 ps hold uncertainty as the core. An offset between the edges at the pins adds to those uncertainties, and an offset larger than the hold uncertainty needs the tile retimed with it.
 - In scan shift both clocks run at 100 MHz.
-- Both clock trees start from one point in the east strip. The ``aclk`` pin drives a chain of four
-  HB4xp67 delay cells and one BUFx2 ahead of its 112 flops, so that both clocks reach their registers at
-  the same mean insertion delay, about 366 ps at SS after the tree (run cts-balanced). The chain scales
-  less than the core tree between corners, and ``aclk`` arrives about 24 ps ahead at FF. The chip's
-  clock tree sees one BUFx24 input at ``clk`` and one HB4xp67 input at ``aclk``, and must deliver the
-  two edges aligned at the pins. Latency and skew of the routed tile are in the sign-off records in
-  runs/.
+- Both clock trees start from one point in the east strip. The ``aclk`` pin drives a chain of three
+  BUFx2 and three HB4xp67 delay cells ahead of its 112 flops, so that both clocks reach their registers
+  at the same mean insertion delay. In the signed-off base tile (run route-3) the mean arrival at the
+  registers is 307 ps for ``clk`` and 323 ps for ``aclk`` at SS, 234 and 233 ps at TT, and 196 and
+  182 ps at FF. The chain scales less than the core tree between corners, which is why ``aclk`` arrives
+  14 ps ahead at FF. The chip's clock tree sees two BUFx12 inputs at ``clk`` and one BUFx2 input at
+  ``aclk``, and must deliver the two edges aligned at the pins.
 
 Resets and start-up
 -------------------
