@@ -230,6 +230,21 @@ passes and its broken slave fails; each self-test fails as it must.
      - 22 of 22
      - 22 of 22
 
+Hand-off views
+--------------
+
+``make handoff`` on route-3's database wrote all views and passed its read-back checks (about 20
+minutes on 2 threads)::
+
+    check_handoff: rtr_rdata[0]   clk   rising_edge   SS   395.5 ps TT   301.8 ps FF   249.4 ps
+    check_handoff: PASS the SS, TT and FF models read back, and clock-to-output falls from SS to TT to FF
+    check_handoff: bira_tile_func.sdc: worst setup slack 32.0 ps, worst hold slack 18.1 ps at SS
+    check_handoff: bira_tile.spef: 1050 unannotated and 0 partially annotated drivers, 1050 of them without a load
+    check_handoff: build/handoff/bira_tile/bira_tile_power.v: 0 open supply pins on cells, 34 supply connections on 17 SRAMs
+
+Hold at SS reads 18.1 ps from the written views against sign-off's 17.7 ps, because the written SDC
+names the port reference registers that were chosen with both corners loaded.
+
 What failed or was not checked
 ------------------------------
 
