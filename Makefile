@@ -256,7 +256,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_eco_grt.odb flow/eco_functional_
 	ECO_RESULTS=$(ECO_RESULTS) ECO_WORKER_SIZE=21 ECO_MARKER_PASSES=16 \
 	  openroad -no_init -exit -threads $(ECO_ROUTE_THREADS) flow/eco_functional_route.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/6_1_eco_route.log
-	cp $(dir $(ECO_BASE_ODB))6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(dir $(ECO_BASE_ODB))6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 eco-final: eco-layout
 	$(ECO_ORFS) do-6_report do-gds
