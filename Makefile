@@ -243,12 +243,13 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 .PHONY: eco-layout eco-final
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 
-# flow/eco_extra_nets.txt names untouched nets whose wires go too, because the detailed router stopped on
-# a pin of theirs without an access point (DRT-1231).
-$(ECO_RESULTS)/6_1_eco_grt.odb: $(ECO_BASE_ODB) $(ECO_PATCH) flow/eco_functional.tcl flow/eco_extra_nets.txt
+# ECO_EXTRA_NETS may name a file of untouched nets whose wires go too, one a line, such as those on which
+# the detailed router stopped at a pin without an access point (DRT-1231).
+ECO_EXTRA_NETS ?=
+$(ECO_RESULTS)/6_1_eco_grt.odb: $(ECO_BASE_ODB) $(ECO_PATCH) flow/eco_functional.tcl $(ECO_EXTRA_NETS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_CHAINS=$(dir $(ECO_BASE_ODB))scan_chains.txt ECO_PATCH=$(ECO_PATCH) \
-	  ECO_RESULTS=$(ECO_RESULTS) ECO_CELL_LIMIT=300 ECO_EXTRA_NETS=flow/eco_extra_nets.txt \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_CELL_LIMIT=300 ECO_EXTRA_NETS=$(ECO_EXTRA_NETS) \
 	  openroad -no_init -exit -threads $(ECO_ROUTE_THREADS) flow/eco_functional.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/6_1_eco_place.log
 

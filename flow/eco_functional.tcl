@@ -839,6 +839,9 @@ foreach inst $new_insts {
 if { [info exists ::env(ECO_EXTRA_NETS)] && $::env(ECO_EXTRA_NETS) ne "" } {
   set stream [open $::env(ECO_EXTRA_NETS)]
   foreach name [split [string trim [read $stream]] \n] {
+    if { $name eq "" } {
+      continue
+    }
     if { [$block findNet $name] eq "NULL" } {
       error "eco: no net $name from $::env(ECO_EXTRA_NETS)"
     }

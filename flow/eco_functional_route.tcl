@@ -20,22 +20,13 @@ proc wire_counts { block } {
 }
 set counts_before [wire_counts $block]
 
-# GUIDES OF THE PATCHED NETS ONLY
-# With guides on every net, track assignment and each worker take in the whole tile.
+# Every net keeps its guide, so that the marker passes can route again an untouched net that they rip up.
 set stream [open $results/eco_nets.txt]
 set patched [dict create]
 foreach name [split [string trim [read $stream]] \n] {
   dict set patched $name 1
 }
 close $stream
-set cleared 0
-foreach net [$block getNets] {
-  if { ![dict exists $patched [$net getName]] && [llength [$net getGuides]] > 0 } {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "eco route: [dict size $patched] patched nets keep their guides, $cleared others lose them"
 
 # DETAILED ROUTE
 # The router is stepped by hand with workers of ECO_WORKER_SIZE gcells in its three passes over unrouted
