@@ -40,10 +40,12 @@ export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 1176
 
 # FLOORPLAN
-export CORE_UTILIZATION  = 50
-export CORE_ASPECT_RATIO = 1.6
-export CORE_MARGIN       = 1.08
+# The outline is the one that 50% starting utilization and a 1.6 aspect ratio gave the frozen netlist, kept
+# fixed so that the counts held for the ECO (floorplan_pre.tcl) do not move it.
+export DIE_AREA            = 0 0 151.285 240.760
+export CORE_AREA           = 1.08 1.08 150.174 239.490
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl

@@ -6,6 +6,16 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# The must-repair column counts were held through the dead logic sweep only
+set released 0
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] && [string match "*/u_fail_store/must_repair_column_count*" [$inst getName]] } {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+utl::info FLW 904 "scan_swap: $released must-repair column count flops released"
+
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

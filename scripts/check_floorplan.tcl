@@ -24,8 +24,8 @@ proc setting { name } {
   upvar settings settings
   return [expr { [dict exists $settings $name] ? [dict get $settings $name] : "" }]
 }
-check { [setting CORE_UTILIZATION] == 50 } "starting utilization is 50% (CORE_UTILIZATION [setting CORE_UTILIZATION])"
-check { [setting CORE_ASPECT_RATIO] == 1.6 } "core aspect ratio is 1.6 (CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO])"
+check { [setting CORE_UTILIZATION] eq "" && [llength [setting DIE_AREA]] == 4 && [llength [setting CORE_AREA]] == 4 } \
+  "outline fixed (DIE_AREA [setting DIE_AREA], CORE_AREA [setting CORE_AREA])"
 check { [setting MAX_ROUTING_LAYER] eq "M7" } "signals end on M7 (MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER])"
 
 read_db $::env(CHECK_ODB)

@@ -39,10 +39,11 @@ if { $failures } {
 }
 
 # SYNTHESIZED AREA
-# The floorplan step drops dead logic and then sizes the core from the area of every instance, macros
-# included and without halos. Scan swap and timing repair change the netlist after that, so we take the
-# area from the synthesized netlist and drop the dead logic the same way.
+# Starting utilization is the area of every instance, macros included and without halos, that the
+# floorplan step keeps from the synthesized netlist. Scan swap and timing repair change the netlist after
+# that, so we take the synthesized netlist and drop its dead logic as the floorplan step does.
 read_db $::env(CHECK_SYNTH_ODB)
+source [file join [file dirname [info script]] .. flow floorplan_pre.tcl]
 eliminate_dead_logic
 set synth_block [ord::get_db_block]
 set design_area 0.0
