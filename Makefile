@@ -101,9 +101,16 @@ scan-shift:
 	  echo "scan-shift: the cut chain fails as it must"
 
 # SIGN-OFF
-# The tile from a clean checkout to GDS, the whole sign-off run, and the project's own checks on the result.
-.PHONY: signoff
+# Both revisions from a clean checkout to GDS, each with the whole sign-off run and the project's own checks.
+# The ECO revision is built and judged even when the base fails, and either failure fails the target.
+.PHONY: signoff base-signoff
 signoff: final power-sources
+	status=0; \
+	  $(MAKE) --no-print-directory base-signoff || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  exit $$status
+
+base-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) --record
 	$(MAKE) --no-print-directory scan-shift check-targets fourstate TARGET_ODB=$(RESULTS)/6_final.odb \
 	  SCAN_ODB=$(RESULTS)/6_final.odb
@@ -274,3 +281,19 @@ eco-scan-shift:
 	  status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "eco-scan-shift: the cut chain gave exit $$status, expected 1"; exit 1; fi; \
 	  echo "eco-scan-shift: the cut chain fails as it must"
+
+# ECO REVISION SIGN-OFF
+# The configuration runs from the ECO's source copy. Its runs/signoff.csv starts as the repository's, and
+# the figures it records come back. Scan shift, SLVT, utilization and four-state follow on the revision.
+.PHONY: eco-signoff
+eco-signoff:
+	$(MAKE) --no-print-directory eco-patch
+	$(MAKE) --no-print-directory eco-prove
+	$(MAKE) --no-print-directory eco-final
+	mkdir -p $(ECO_SOURCE)/runs
+	cp runs/signoff.csv $(ECO_SOURCE)/runs/signoff.csv
+	cd $(ECO_SOURCE) && signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out ../../signoff/$(DESIGN)_eco --record
+	cp $(ECO_SOURCE)/runs/signoff.csv runs/signoff.csv
+	$(MAKE) --no-print-directory eco-scan-shift
+	$(MAKE) --no-print-directory check-targets TARGET_ODB=$(ECO_RESULTS)/6_final.odb
+	FOURSTATE_DIR=$(CURDIR)/build/eco/fourstate $(ECO_SOURCE)/scripts/fourstate.sh

@@ -20,7 +20,6 @@ proc wire_counts { block } {
 }
 set counts_before [wire_counts $block]
 
-# Every net keeps its guide, so that the marker passes can route again an untouched net that they rip up.
 set stream [open $results/eco_nets.txt]
 set patched [dict create]
 foreach name [split [string trim [read $stream]] \n] {
@@ -28,31 +27,29 @@ foreach name [split [string trim [read $stream]] \n] {
 }
 close $stream
 
-# DETAILED ROUTE
-# The router is stepped by hand with workers of ECO_WORKER_SIZE gcells in its three passes over unrouted
-# nets. Each first-pass worker holds every wire of its region with a margin of 2 um, and larger workers
-# repeat less of that margin: 21 gcells kept the tile at 15 GB, where the default 7 passed 20 GB. The
-# marker-only passes that follow use the stock size.
-set size $::env(ECO_WORKER_SIZE)
-detailed_route -verbose 1 -output_drc $results/eco_route_drc.rpt -output_maze $results/eco_maze.log \
-  -single_step_dr
-# size, offset, maze iterations, shape cost, marker cost, fixed-shape cost, decay, rip-up mode
-# (0 markers only, 3 unrouted nets only), follow guides
-set steps [list \
-  [list $size 0 3 8 0 8 0.95 3 1] \
-  [list $size -2 3 8 8 8 0.95 3 1] \
-  [list $size -5 3 8 8 8 0.95 3 1]]
-for { set pass 0 } { $pass < $::env(ECO_MARKER_PASSES) } { incr pass } {
-  lappend steps [list 7 [expr { -($pass % 7) }] 8 8 32 16 0.95 0 0]
-}
-foreach step $steps {
-  drt::step_dr {*}$step
-  puts "eco route: step [list $step] leaves [detailed_route_num_drvs] violations"
-  if { [detailed_route_num_drvs] == 0 } {
-    break
+# SIGNAL WIRES OFF
+# Routing only the touched nets stopped each time on a pin of an untouched net without an access point
+# (DRT-1231), at another net in each of six tries. Every signal wire but the clock tree's is therefore
+# taken off, and the router rebuilds them along the guides that the base route and the incremental global
+# route left. Clock nets keep their wires, so the tree's insertion delays stay those of the base.
+set cleared 0
+set clock_kept 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
   }
+  if { [$net getSigType] eq "CLOCK" } {
+    incr clock_kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-drt::step_end
+puts "eco route: signal wires taken off $cleared nets, $clock_kept clock nets keep theirs"
+
+# DETAILED ROUTE
+detailed_route -output_drc $results/eco_route_drc.rpt -output_maze $results/eco_maze.log -verbose 1 \
+  -drc_report_iter_step 5
 set violations [detailed_route_num_drvs]
 
 set counts_after [wire_counts $block]

@@ -23,10 +23,9 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
   "g_domain*.u_domain/u_fail_store/free_global_columns*",
-  "g_domain*.u_domain/u_fail_store/must_repair_column_count*",
   "g_domain*.u_domain/u_fail_store/_*_",
 ]
-reason = "the free-column count and the must-repair column counts that it reads are new flops on a leaf of the store's own clock gate, whose enable covers test start and every insertion, and the patch removes gates of the store's row-limit compare"
+reason = "the free-column count is a new flop group on a leaf of the store's own clock gate, whose enable covers test start and every insertion, and the patch removes gates of the store's row-limit compare"
 
 [[goal]]
 figure = "eco_cells_added_or_moved"
