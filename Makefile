@@ -233,36 +233,33 @@ eco-patch: eco-synth synth
 # ECO LAYOUT
 # The functional ECO on the base routed database, as the flow variant eco of its own build folder. The
 # first session applies the patch, places and legalizes the new cells, hangs the new flops on the store's
-# clock leaves, stitches them into the chains and routes globally; the second routes the touched nets in
-# detail. The finishing steps of the flow then write the revision's final database, netlist and GDS.
-# Detailed routing on the whole tile needs about 15 GB at 4 threads.
+# clock leaves, stitches them into the chains and routes globally; the second routes in detail. The
+# finishing steps of the flow then write the revision's final database, netlist and GDS.
+# Detailed routing rebuilds every signal wire, as the base route does, so it gets the base route's threads.
 ECO_BUILD := build/bira_tile_eco
 ECO_VARIANT := eco
 ECO_RESULTS := $(ECO_BUILD)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_LOGS := $(ECO_BUILD)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_BASE_ODB ?= $(RESULTS)/6_final.odb
 ECO_PATCH ?= build/eco_patch/patch.json
-ECO_ROUTE_THREADS ?= 4
+ECO_THREADS := $(ROUTE_THREADS)
 ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(ECO_BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_ROUTE_THREADS) \
+	WORK_HOME=$(CURDIR)/$(ECO_BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: eco-layout eco-final
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 
-# ECO_EXTRA_NETS may name a file of untouched nets whose wires go too, one a line, such as those on which
-# the detailed router stopped at a pin without an access point (DRT-1231).
-ECO_EXTRA_NETS ?=
-$(ECO_RESULTS)/6_1_eco_grt.odb: $(ECO_BASE_ODB) $(ECO_PATCH) flow/eco_functional.tcl $(ECO_EXTRA_NETS)
+$(ECO_RESULTS)/6_1_eco_grt.odb: $(ECO_BASE_ODB) $(ECO_PATCH) flow/eco_functional.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_CHAINS=$(dir $(ECO_BASE_ODB))scan_chains.txt ECO_PATCH=$(ECO_PATCH) \
-	  ECO_RESULTS=$(ECO_RESULTS) ECO_CELL_LIMIT=300 ECO_EXTRA_NETS=$(ECO_EXTRA_NETS) \
-	  openroad -no_init -exit -threads $(ECO_ROUTE_THREADS) flow/eco_functional.tcl 2>&1 \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_CELL_LIMIT=300 \
+	  openroad -no_init -exit -threads $(ECO_THREADS) flow/eco_functional.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/6_1_eco_place.log
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_eco_grt.odb flow/eco_functional_route.tcl
-	ECO_RESULTS=$(ECO_RESULTS) ECO_WORKER_SIZE=21 ECO_MARKER_PASSES=16 \
-	  openroad -no_init -exit -threads $(ECO_ROUTE_THREADS) flow/eco_functional_route.tcl 2>&1 \
+	ECO_RESULTS=$(ECO_RESULTS) \
+	  openroad -no_init -exit -threads $(ECO_THREADS) flow/eco_functional_route.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/6_1_eco_route.log
 	cp $(dir $(ECO_BASE_ODB))6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 

@@ -204,7 +204,7 @@ The analyzer keeps its allocation in separate registers, so the entries hold no 
      - the address part that is not shared
      - RCA
 
-The pointer is one-hot so that the exact-match compare and the must-repair free need no decoder in the insertion loop. Per subarray the store also keeps a 2-bit saturating count of must-repair columns, and per domain an overflow flag.
+The pointer is one-hot so that the exact-match compare and the must-repair free need no decoder in the insertion loop. Per subarray the store also keeps a 2-bit saturating count of must-repair columns, and per domain an overflow flag. Nothing in the base revision reads the must-repair column counts, so the floorplan step keeps them from its dead-logic sweep by name. The ECO reads them.
 
 A resolved dependent address is the leader's subarray and row with column address[4:0] when shares_row is 1, and the leader's subarray and column with row address when shares_row is 0.
 
@@ -359,7 +359,7 @@ We use LVT first (flops, clock buffers and most logic) and SLVT only where timin
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with the long edge west, sized for 50% starting utilization, that is standard-cell area plus macro area over core area. The die is computed from the first synthesis, and the measured figure goes into runs/. The estimate below fixes the arrangement.
+The die is a 1.6:1 rectangle with the long edge west, sized for 50% starting utilization, that is standard-cell area plus macro area over core area. The die was computed from the first synthesis and is fixed at 151.285 x 240.760 um (36,423.4 um2) from RTL freeze on, so that later flow changes, such as the counts kept for the ECO, cannot move it. The estimate below fixes the arrangement.
 
 .. list-table::
    :header-rows: 1
@@ -460,9 +460,9 @@ After netlist freeze the row rule changes. A row turns must-repair when its fail
 - The compare runs on each fail that reaches step 6 of the insertion rules, repeats included, so a row already above a lowered limit turns must-repair at its next fail, even when that fail is a repeat. For stuck-at cells all distinct fails arrive in elements 1 and 2 of the march and each stored cell fails again in elements 3 to 5, so a row with stored fails gets another fail after the count has settled. In the base revision a repeat cannot raise a total, so running the compare on repeats changes no base result.
 - ``REVISION`` reads 0x0001_0001 in the ECO revision.
 
-The base RTL keeps the row limit compare in one small block on row_total, so the ECO patch in eco/ changes one constant into the count. The change is about 30 gates and 4 flops per domain, about 136 cells in all, on the insertion loop. We count the ECO's cells on the restructured netlist before freeze.
+The base RTL keeps the row limit compare in one small block on row_total, so the ECO patch in eco/ changes one constant into the count. The change is about 30 gates and 4 flops per domain, about 136 cells in all, on the insertion loop. We count the ECO's cells on the restructured netlist before freeze. The patch cut from the synthesized netlists adds 235 cells (59 a store, 4 of them flops).
 
-The ECO is a script on the base routed database. It synthesizes the patched RTL, copies the changed cones, places the new cells in the space kept free beside each store, hangs the new flops on a leaf of the fail store's own clock gate and stitches them into the nearest chain, and reroutes incrementally. The fail store's gate opens for a test start and for each insertion, unlike the spare-row gates nearby, whose closed clock would lose the decrements and the reset. Macros, pins, clock tree and power grid are frozen, and at most 300 cells are added or moved. The ECO's sign-off configuration has the same limits, a frozen table, and lists the new flops as its exceptions with that reason. Make applies the patch to a copy, so the base RTL and scripts stay as they are and rebuild the base database.
+The ECO is a script on the base routed database. It synthesizes the patched RTL, copies the changed cones, places the new cells in the space kept free beside each store, hangs the new flops on a leaf of the fail store's own clock gate and stitches them into the nearest chain, and routes globally in incremental mode. The detailed router then rebuilds every signal wire along the guides, and the clock wires stay. The fail store's gate opens for a test start and for each insertion, unlike the spare-row gates nearby, whose closed clock would lose the decrements and the reset. Macros, pins, clock tree and power grid are frozen, and at most 300 cells are added or moved. The ECO's sign-off configuration has the same limits, a frozen table, and lists the new flops as its exceptions with that reason. Make applies the patch to a copy, so the base RTL and scripts stay as they are and rebuild the base database.
 
 Both revisions ship, each with its routed database and GDS and each signed off. The base revision is used until the ECO's rule is approved against first-silicon fail maps, because it changes which tiles test as repairable.
 

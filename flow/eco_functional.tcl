@@ -834,21 +834,6 @@ foreach inst $new_insts {
 }
 
 # WIRES OFF THE TOUCHED NETS
-# ECO_EXTRA_NETS may name a file of further nets, one a line, such as those that the router reported
-# without an access point (DRT-1231).
-if { [info exists ::env(ECO_EXTRA_NETS)] && $::env(ECO_EXTRA_NETS) ne "" } {
-  set stream [open $::env(ECO_EXTRA_NETS)]
-  foreach name [split [string trim [read $stream]] \n] {
-    if { $name eq "" } {
-      continue
-    }
-    if { [$block findNet $name] eq "NULL" } {
-      error "eco: no net $name from $::env(ECO_EXTRA_NETS)"
-    }
-    dict set touched $name 1
-  }
-  close $stream
-}
 set destroyed 0
 set stream [open $results/eco_nets.txt w]
 foreach name [dict keys $touched] {
