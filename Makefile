@@ -248,7 +248,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: eco-layout eco-final
-eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+eco-layout: $(ECO_RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/6_1_eco_grt.odb: $(ECO_BASE_ODB) $(ECO_PATCH) flow/eco_functional.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
@@ -257,15 +257,16 @@ $(ECO_RESULTS)/6_1_eco_grt.odb: $(ECO_BASE_ODB) $(ECO_PATCH) flow/eco_functional
 	  openroad -no_init -exit -threads $(ECO_THREADS) flow/eco_functional.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/6_1_eco_place.log
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_eco_grt.odb flow/eco_functional_route.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_1_eco_grt.odb flow/eco_functional_route.tcl
 	ECO_RESULTS=$(ECO_RESULTS) \
 	  openroad -no_init -exit -threads $(ECO_THREADS) flow/eco_functional_route.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/6_1_eco_route.log
-	cp $(dir $(ECO_BASE_ODB))6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(dir $(ECO_BASE_ODB))5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
+# The revision is finished as the base is: the same threshold-voltage ECO on the routed database, the
+# final report and the GDS.
 eco-final: eco-layout
-	$(ECO_ORFS) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-finish do-gds
 	test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds && test -s $(ECO_RESULTS)/6_final.v
 
 # Every chain of the ECO revision must shift through each stage, the new flops included, and a chain with

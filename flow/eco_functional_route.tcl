@@ -85,4 +85,4 @@ write_db $results/6_1_eco_route.odb
 if { $violations > 0 || ![design_is_routed] } {
   error "eco route: $violations violations left or nets unrouted, see $results/6_1_eco_route.odb"
 }
-file copy -force $results/6_1_eco_route.odb $results/6_1_fill.odb
+file copy -force $results/6_1_eco_route.odb $results/5_route.odb
