@@ -4,7 +4,9 @@ source $::env(BIRA_FLOW_DIR)/clock_balance.tcl
 # MACRO CLOCKS
 # Each SRAM hangs on the output of the nearest leaf buffer of the ungated register tree, a few microns from
 # its clock pin, and is clocked with the flops around it. Hung one level higher, on the leaf buffer's input
-# net, the wire back to that net's driver put 170 ps and 430 ps of slew on twelve leaves.
+# net, the wire back to that net's driver put 170 ps and 430 ps of slew on twelve leaves. A leaf takes one
+# SRAM at most: one that took two neighbouring SRAMs read 85.7 ps of clock slew at SS on its registers at
+# global route.
 set block [ord::get_db_block]
 set leaves {}
 foreach net [$block getNets] {
@@ -19,6 +21,7 @@ foreach net [$block getNets] {
 if { ![llength $leaves] } {
   error "cts_post: no leaf buffer of the register tree"
 }
+set macro_leaves [dict create]
 foreach entry $::bira_macro_clocks {
   lassign $entry name old_net
   set inst [$block findInst $name]
@@ -27,6 +30,9 @@ foreach entry $::bira_macro_clocks {
   set nearest ""
   set distance 0
   foreach leaf $leaves {
+    if { [dict exists $macro_leaves [$leaf getName]] } {
+      continue
+    }
     lassign [$leaf getLocation] leaf_x leaf_y
     set d [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
     if { $nearest eq "" || $d < $distance } {
@@ -34,6 +40,10 @@ foreach entry $::bira_macro_clocks {
       set distance $d
     }
   }
+  if { $nearest eq "" } {
+    error "cts_post: no free leaf buffer for $name"
+  }
+  dict set macro_leaves [$nearest getName] $name
   set leaf_net [[$nearest findITerm Y] getNet]
   $pin connect $leaf_net
   puts [format "cts_post: %s/clk on %s, %.1f um from its leaf buffer" $name [$leaf_net getName] \
