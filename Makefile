@@ -254,8 +254,7 @@ $(ECO_RESULTS)/6_1_eco_grt.odb: $(ECO_BASE_ODB) $(ECO_PATCH) flow/eco_functional
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_CHAINS=$(dir $(ECO_BASE_ODB))scan_chains.txt ECO_PATCH=$(ECO_PATCH) \
 	  ECO_RESULTS=$(ECO_RESULTS) ECO_CELL_LIMIT=300 \
-	  openroad -no_init -exit -threads $(ECO_THREADS) flow/eco_functional.tcl 2>&1 \
-	  | tee $(ECO_LOGS)/6_1_eco_place.log
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_1_eco_place
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_1_eco_grt.odb flow/eco_functional_route.tcl
 	ECO_RESULTS=$(ECO_RESULTS) \

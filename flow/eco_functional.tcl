@@ -6,6 +6,8 @@ set stream [open $patch_file]
 set patch [::json::json2dict [read $stream]]
 close $stream
 
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_BASE_ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -75,6 +77,7 @@ dict for {store entry} [dict get $patch stores] {
   lappend modules [dict get $entry module]
 }
 set store_pins [dict create]
+set prefix_module [dict create]
 set store_cells [dict create]
 set store_cell_pins [dict create]
 set module ""
@@ -125,7 +128,8 @@ proc store_prefix { block path cells } {
 # Routed nets that carry a base net, each with the place of the pin that ties it to that net. The net of
 # the same name comes first; every pin that the netlist puts on the net adds the net it sits on now, which
 # is the same signal or a buffered copy of it.
-proc base_candidates { block prefix pins key skip } {
+proc base_candidates { block prefix pins key skip {depth 0} } {
+  global store_cells store_cell_pins prefix_module
   set candidates {}
   set net [$block findNet "$prefix[db_name $key]"]
   if { $net ne "NULL" } {
@@ -135,18 +139,30 @@ proc base_candidates { block prefix pins key skip } {
       lappend candidates [list $net [pin_place [lindex $iterms 0]]]
     }
   }
-  if { [dict exists $pins $key] } {
+  # A net that the patch reads keeps its driver, so where every other pin on it is skipped, the inputs of
+  # the cells that the patch removes still find it, such as a store input read only by removed cells.
+  foreach pass {kept removed} {
+    if { ![dict exists $pins $key] || ($pass eq "removed" && [llength $candidates]) } {
+      break
+    }
     foreach anchor [dict get $pins $key] {
       lassign $anchor cell pin
-      if { [dict exists $skip "$cell $pin"] || [dict exists $skip $cell] } {
+      set skipped [expr { [dict exists $skip "$cell $pin"] || [dict exists $skip $cell] }]
+      if { $skipped != ($pass eq "removed") } {
         continue
       }
       set inst [$block findInst "$prefix[db_name $cell]"]
       if { $inst eq "NULL" } {
+        # A synthesis buffer that the floorplan removed passes the net on to its loads.
+        set module [dict get $prefix_module $prefix]
+        if { $depth < 8 && [regexp {^BUF} [dict get $store_cells $module $cell]] && $pin eq "A" } {
+          set output [dict get $store_cell_pins $module $cell Y]
+          lappend candidates {*}[base_candidates $block $prefix $pins $output $skip [expr { $depth + 1 }]]
+        }
         continue
       }
       set iterm [$inst findITerm $pin]
-      if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || ($skipped && ![$iterm isInputSignal]) } {
         continue
       }
       lappend candidates [list [$iterm getNet] [$inst getLocation]]
@@ -224,6 +240,7 @@ proc new_net { name } {
 dict for {store entry} [dict get $patch stores] {
   set module [dict get $entry module]
   set prefix [store_prefix $block $store [dict get $store_cells $module]]
+  dict set prefix_module $prefix $module
   set pins [dict get $store_pins $module]
 
   # Pins that the patch moves or removes no longer show where a base net runs.
@@ -799,6 +816,103 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 close $stream
+
+# SIZES OF THE NEW CELLS
+# The patch brings its cells at the sizes of the ECO's synthesized netlist, which no timing repair has seen,
+# and its row-limit select drives the store's must-repair fanout. With every base cell held, timing repair
+# sizes only new cells on placement parasitics, and the legalizer places them again, the base cells locked.
+# Placement parasitics read the base tile's worst setup 12 ps below sign-off's, so 20 ps of margin covers
+# the detailed route's differences on the new nets.
+set eco_setup_margin 20
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(BIRA_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+puts "eco: worst setup slack before sizing, in ps"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] [[$inst getMaster] getName]
+}
+set held {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
+# Base cells on the failing paths then take their SLVT twins, which have the same outline and pins, as the
+# finishing stage's own threshold-voltage ECO does, so that no base cell moves.
+set base_masters [dict create]
+foreach inst $held {
+  dict set base_masters [$inst getName] [[$inst getMaster] getName]
+}
+# Repair may still size a cell up on the way; such a cell keeps its size and takes only the new flavour.
+repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -skip_last_gasp
+set swapped 0
+set kept_size 0
+dict for {name master} $base_masters {
+  set inst [$block findInst $name]
+  set now [[$inst getMaster] getName]
+  if { $now eq $master } {
+    continue
+  }
+  regexp {^(.*)_ASAP7_75t_([LRS]+)$} $master -> old_base old_flavour
+  regexp {^(.*)_ASAP7_75t_([LRS]+)$} $now -> new_base new_flavour
+  if { $new_base ne $old_base } {
+    set twin [$db findMaster "${old_base}_ASAP7_75t_$new_flavour"]
+    if { $twin eq "NULL" || ![$inst swapMaster $twin] } {
+      error "eco: base cell $name changed from $master to $now and has no twin in its own size"
+    }
+    incr kept_size
+  }
+  if { [[$inst getMaster] getName] ne $master } {
+    incr swapped
+  }
+}
+puts "eco: $swapped base cells swapped to another threshold voltage ($kept_size of them kept at their size)"
+set resized 0
+set extra {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $new_names $name] } {
+    if { [dict get $new_names $name] ne [[$inst getMaster] getName] } {
+      incr resized
+    }
+  } elseif { ![dict exists $start_places $name] && [lsearch -exact $new_insts $inst] < 0 } {
+    lappend extra $name
+  }
+}
+if { [llength $extra] } {
+  error "eco: timing repair added cells [lrange $extra 0 9]"
+}
+puts "eco: $resized new cells resized"
+puts "eco: worst setup slack after sizing, in ps"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # COUNTS
 set moved 0

@@ -2,6 +2,7 @@
 import argparse
 import collections
 import glob
+import itertools
 import gzip
 import json
 import os
@@ -23,6 +24,9 @@ RESET_PORT = "rst_n"
 CLEAR_PORT = "clear"
 CLOCK_PORT = "clk"
 TOTALS = ("added_total", "removed", "reconnected_pins")
+
+# The ECO may add or move 300 cells, and the layout stage can add a tie cell to a store.
+PATCH_CELL_BUDGET = 290
 
 SNAPSHOT_CYCLES = (12, 48, 96, 192)
 DENSITIES = (0.0, 0.05, 0.5, 0.95, 1.0)
@@ -580,6 +584,41 @@ class Patch:
         self.removed = sorted(before - after)
         self.reconnect = {key: value for key, value in self.reconnect.items() if key[0] not in self.removed}
 
+    def depth(self):
+        # Logic levels that the patch adds to the insertion loop: the level of each new net that replaces a
+        # base net, counted from the base flops and ports and from the new flops, over that base net's own
+        level = {}
+        producers = {}
+        for name, master, pins, _ in self.cells:
+            outputs = self.base.library.functions.get(master, {})
+            for pin, reference in pins.items():
+                if pin in outputs and reference[0] == "net":
+                    producers[reference[1]] = (master, pins)
+
+        def reference_level(reference, stack):
+            kind, value = reference
+            if kind == "base":
+                return self.base.bit_level(value)
+            if kind == "net":
+                return net_level(value, stack)
+            return 0
+
+        def net_level(net, stack=()):
+            if net in level:
+                return level[net]
+            master, pins = producers.get(net, (None, None))
+            if master is None or is_flop(master) or net in stack:
+                level[net] = 0
+                return 0
+            outputs = self.base.library.functions.get(master, {})
+            inputs = [reference for pin, reference in pins.items() if pin not in outputs]
+            level[net] = 1 + max([reference_level(reference, stack + (net,)) for reference in inputs] + [0])
+            return level[net]
+
+        added = [net_level(net[1]) - self.base.bit_level(base_bit)
+                 for base_bit, _, _, net in self.substitutions if net[0] == "net"]
+        return max(added + [0])
+
     def module(self):
         # The patched store as a yosys JSON module, for simulation
         module = json.loads(json.dumps(self.base.module))
@@ -723,6 +762,44 @@ def prove(libraries, gold, gate, module_names, folder, threads):
 
 
 # MAIN
+def patch_store(instance, base, eco, library, seed_number):
+    seed = f"{seed_number}/{instance}"
+    new_registers = {("flop", name) for name in eco.flops if name not in base.flops}
+    vectors, width = stimulus(eco, random.Random(seed), 1024, 2048, new_registers)
+    check_vectors, check_width = stimulus(eco, random.Random(seed + "/check"), 4096, 16384, new_registers)
+    check = StoreEco(instance, base, eco, check_vectors, check_width)
+    added_vectors = 0
+
+    # Vectors on which a match or the patched store fails are added, and the patch is computed again.
+    for attempt in range(8):
+        store = StoreEco(instance, base, eco, vectors, width)
+        store.rectify()
+        patch = Patch(store)
+        patch.build()
+        failing = 0
+        for eco_bit, base_bit, polarity in patch.matches:
+            failing |= check.base_signal[base_bit] ^ check.eco_signal[eco_bit] ^ (check.mask if polarity else 0)
+        patched = Netlist(patch.module(), library)
+        patched_signal = patched.simulate(check_vectors, check_width)
+        eco_checked = eco.checked_bits()
+        for key, bit in patched.checked_bits().items():
+            failing |= patched_signal[bit] ^ check.eco_signal[eco_checked[key]]
+        print(f"eco_patch: {instance}: pass {attempt}: {len(store.points)} points, {len(store.unfixed)} outputs "
+              f"copied, {len(patch.cells)} cells, {bin(failing).count('1')} check vectors fail")
+        if not failing:
+            break
+        positions = [position for position in range(check_width) if failing >> position & 1][:256]
+        for key in vectors:
+            column = sum((check_vectors[key] >> position & 1) << index for index, position in enumerate(positions))
+            vectors[key] |= column << width
+        width += len(positions)
+        added_vectors += len(positions)
+    else:
+        fail(f"{instance}: the patch still fails check vectors after eight passes")
+    patch.check = {"vectors": width, "check_vectors": check_width, "vectors_added": added_vectors}
+    return patch, store
+
+
 def main():
     parser = argparse.ArgumentParser(description="Gate-level ECO of the fail stores by functional matching")
     parser.add_argument("--base", default=BASE_NETLIST)
@@ -757,58 +834,48 @@ def main():
     print(f"eco_patch: netlists read in {time.time() - started:.0f} s")
 
     # PATCH PER STORE
-    patches, report = {}, {}
+    # The four stores come from one RTL module, so each ECO store netlist serves every base store. Of the
+    # patches that stay within the cell budget, the stores take those that add the fewest logic levels in
+    # all to the nets they replace, which lie on the insertion loop, and then the fewest cells.
+    eco_netlists = {name: Netlist(eco_modules[name], library) for name in module_names}
+    trials = {}
     for module_name in module_names:
         started = time.time()
         instance = ".".join(STORE_MODULE.match(module_name).groups())
         base = Netlist(base_modules[module_name], library)
-        eco = Netlist(eco_modules[module_name], library)
-        seed = f"{arguments.seed}/{instance}"
-        new_registers = {("flop", name) for name in eco.flops if name not in base.flops}
-        vectors, width = stimulus(eco, random.Random(seed), 1024, 2048, new_registers)
-        check_vectors, check_width = stimulus(eco, random.Random(seed + "/check"), 4096, 16384, new_registers)
-        check = StoreEco(instance, base, eco, check_vectors, check_width)
-        added_vectors = 0
+        trials[module_name] = []
+        for eco_name in module_names:
+            patch, store = patch_store(instance, base, eco_netlists[eco_name], library, arguments.seed)
+            patch.eco_module = eco_name
+            levels = patch.depth()
+            eco_instance = ".".join(STORE_MODULE.match(eco_name).groups())
+            print(f"eco_patch: {instance}: from {eco_instance}: {len(patch.cells)} cells, {levels} levels added")
+            trials[module_name].append((levels, len(patch.cells), patch, store))
+        print(f"eco_patch: {instance}: four patches in {time.time() - started:.0f} s")
+    choices = list(itertools.product(*[trials[name] for name in module_names]))
+    fitting = [choice for choice in choices if sum(trial[1] for trial in choice) <= PATCH_CELL_BUDGET]
+    if fitting:
+        chosen = min(fitting, key=lambda choice: (sum(trial[0] for trial in choice), sum(trial[1] for trial in choice)))
+    else:
+        chosen = min(choices, key=lambda choice: sum(trial[1] for trial in choice))
+        print(f"eco_patch: WARNING no choice of patches stays within {PATCH_CELL_BUDGET} cells")
 
-        # Vectors on which a match or the patched store fails are added, and the patch is computed again.
-        for attempt in range(8):
-            store = StoreEco(instance, base, eco, vectors, width)
-            store.rectify()
-            patch = Patch(store)
-            patch.build()
-            failing = 0
-            for eco_bit, base_bit, polarity in patch.matches:
-                failing |= check.base_signal[base_bit] ^ check.eco_signal[eco_bit] ^ (check.mask if polarity else 0)
-            patched = Netlist(patch.module(), library)
-            patched_signal = patched.simulate(check_vectors, check_width)
-            eco_checked = eco.checked_bits()
-            for key, bit in patched.checked_bits().items():
-                failing |= patched_signal[bit] ^ check.eco_signal[eco_checked[key]]
-            print(f"eco_patch: {instance}: pass {attempt}: {len(store.points)} points, {len(store.unfixed)} outputs "
-                  f"copied, {len(patch.cells)} cells, {bin(failing).count('1')} check vectors fail")
-            if not failing:
-                break
-            positions = [position for position in range(check_width) if failing >> position & 1][:256]
-            for key in vectors:
-                column = sum((check_vectors[key] >> position & 1) << index for index, position in enumerate(positions))
-                vectors[key] |= column << width
-            width += len(positions)
-            added_vectors += len(positions)
-        else:
-            fail(f"{instance}: the patch still fails check vectors after eight passes")
-        patch.check = {"vectors": width, "check_vectors": check_width, "vectors_added": added_vectors}
+    patches, report = {}, {}
+    for module_name, (levels, _, patch, store) in zip(module_names, chosen):
+        instance = ".".join(STORE_MODULE.match(module_name).groups())
         patches[module_name] = patch
         added = collections.Counter("register" if is_flop(cell[1]) else "inverter" if cell[3] == "inverter" else "logic"
                                     for cell in patch.cells)
         report[module_name] = {
+            "eco_module": patch.eco_module,
             "changed_outputs": len(store.changed),
             "rectification_points": len(store.points),
-            "added": dict(added), "added_total": len(patch.cells),
+            "added": dict(added), "added_total": len(patch.cells), "levels_added": levels,
             "removed": len(patch.removed), "reconnected_pins": len(patch.reconnect),
         }
         print(f"eco_patch: {instance}: {len(store.changed)} outputs changed, {len(store.points)} points, "
-              f"{len(patch.cells)} cells added {dict(added)}, {len(patch.removed)} removed, "
-              f"{len(patch.reconnect)} pins reconnected ({time.time() - started:.0f} s)")
+              f"{len(patch.cells)} cells added {dict(added)}, {levels} levels added, {len(patch.removed)} removed, "
+              f"{len(patch.reconnect)} pins reconnected, from {patch.eco_module}")
 
     # OUTPUTS
     with open(arguments.base) as handle:
@@ -848,6 +915,7 @@ def write_patch_json(path, arguments, patches, report):
         instance = ".".join(STORE_MODULE.match(module_name).groups())
         stores[instance] = {
             "module": module_name,
+            "eco_module": patch.eco_module,
             "layout_prefix": "/".join(STORE_MODULE.match(module_name).groups()) + "/",
             "summary": report[module_name],
             "check": patch.check,

@@ -26,11 +26,13 @@
    logic                                               overflow_flag;
  
    // LEADING COMPARES
-@@ -169,12 +172,13 @@
+@@ -169,14 +172,17 @@
    assign column_total = column_base + COLUMN_COUNT_BITS'(column_increment);
  
    // MUST-REPAIR LIMITS
-+  // The row limit follows the free global columns as registered, so a fail never sees its own decrement.
++  // The row limit is 2 plus the free global columns as registered, so a fail never sees its own decrement.
++  // The row compare reads the base count ahead of its increment, which runs beside it, so that the
++  // limit's adder and compare stay off the adder of the total. A saturated base count never increments.
    logic [ROW_COUNT_BITS-1:0]     row_limit;
    logic [COLUMN_COUNT_BITS-1:0]  column_limit;
    logic                          new_row_must_repair;
@@ -39,9 +41,12 @@
 -  assign row_limit = ROW_COUNT_BITS'(ROW_LIMIT);
 +  assign row_limit = ROW_COUNT_BITS'(LOCAL_COLUMNS) + ROW_COUNT_BITS'(free_global_columns);
    assign column_limit = COLUMN_COUNT_BITS'(COLUMN_LIMIT);
-   assign new_row_must_repair = row_total > row_limit;
+-  assign new_row_must_repair = row_total > row_limit;
++  assign new_row_must_repair = row_base > row_limit || (row_increment && row_base == row_limit);
    assign new_column_must_repair = column_total > column_limit;
-@@ -283,14 +287,23 @@
+ 
+   // FREE ENTRIES
+@@ -283,14 +289,23 @@
    end
  
    // DOMAIN REGISTERS
