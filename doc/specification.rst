@@ -460,9 +460,11 @@ After netlist freeze the row rule changes. A row turns must-repair when its fail
 - The compare runs on each fail that reaches step 6 of the insertion rules, repeats included, so a row already above a lowered limit turns must-repair at its next fail, even when that fail is a repeat. For stuck-at cells all distinct fails arrive in elements 1 and 2 of the march and each stored cell fails again in elements 3 to 5, so a row with stored fails gets another fail after the count has settled. In the base revision a repeat cannot raise a total, so running the compare on repeats changes no base result.
 - ``REVISION`` reads 0x0001_0001 in the ECO revision.
 
-The base RTL keeps the row limit compare in one small block on row_total, so the ECO patch in eco/ changes one constant into the count. The change is about 30 gates and 4 flops per domain, about 136 cells in all, on the insertion loop. We count the ECO's cells on the restructured netlist before freeze. The patch cut from the synthesized netlists adds 235 cells (59 a store, 4 of them flops).
+The base RTL keeps the row limit compare in one small block on row_total, so the ECO patch in eco/ changes one constant into the count. The change is about 30 gates and 4 flops per domain, about 136 cells in all, on the insertion loop. We count the ECO's cells on the restructured netlist before freeze.
 
-The ECO is a script on the base routed database. It synthesizes the patched RTL, copies the changed cones, places the new cells in the space kept free beside each store, hangs the new flops on a leaf of the fail store's own clock gate and stitches them into the nearest chain, and routes globally in incremental mode. The detailed router then rebuilds every signal wire along the guides, and the clock wires stay. The fail store's gate opens for a test start and for each insertion, unlike the spare-row gates nearby, whose closed clock would lose the decrements and the reset. Macros, pins, clock tree and power grid are frozen, and at most 300 cells are added or moved. The ECO's sign-off configuration has the same limits, a frozen table, and lists the new flops as its exceptions with that reason. Make applies the patch to a copy, so the base RTL and scripts stay as they are and rebuild the base database.
+A compare of the total with 2 + free after the total's adder added about 300 ps to the loop once placed, against the base tile's 20 to 30 ps of slack. The restructured store therefore compares the base count, which arrives before the total, with the limit, and ORs in the increment where the base count equals the limit. A saturated base count never increments, so this equals the reference's compare of the total for every count. The four stores are one RTL module, so each base store may take its patch from any of the four synthesized ECO stores. Each takes the one that adds the fewest logic levels to the nets it replaces, within 290 cells in all. The patch then adds 276 cells, 16 of them flops.
+
+The ECO is a script on the base routed database. It synthesizes the patched RTL, copies the changed cones, places the new cells in the space kept free beside each store, hangs the new flops on a leaf of the fail store's own clock gate and stitches them into the nearest chain, sizes the new cells and swaps base cells on failing paths to their SLVT twins, and routes globally in incremental mode. The detailed router then rebuilds every signal wire along the guides, and the clock wires stay. The fail store's gate opens for a test start and for each insertion, unlike the spare-row gates nearby, whose closed clock would lose the decrements and the reset. Macros, pins, clock tree and power grid are frozen, and at most 300 cells are added or moved. The ECO's sign-off configuration has the same limits, a frozen table, and lists the new flops as its exceptions with that reason. Make applies the patch to a copy, so the base RTL and scripts stay as they are and rebuild the base database.
 
 Both revisions ship, each with its routed database and GDS and each signed off. The base revision is used until the ECO's rule is approved against first-silicon fail maps, because it changes which tiles test as repairable.
 
