@@ -1,7 +1,7 @@
 Lauenburg-BIRA tile integration notes
 =====================================
 
-The tile is a hard block that the accelerator places 2,048 times. Its die is a 1.6:1 rectangle with the long edge west, estimated at about 137 x 219 um. The die is computed from the first synthesis, and the measured size is recorded in runs/. The compute router abuts the west edge, and the host's AXI4-Lite interconnect, the clocks, the resets and scan reach the east edge. The north and south edges have no pins.
+The tile is a hard block that the accelerator places 2,048 times. Its die is a 1.6:1 rectangle with the long edge west, 151.285 x 240.760 um (36,423.4 um2), fixed from the netlist at RTL freeze and the same in both revisions. The compute router abuts the west edge, and the host's AXI4-Lite interconnect, the clocks, the resets and scan reach the east edge. The north and south edges have no pins.
 
 The ports and their protocols are given in the Lauenburg-BIRA tile interface, and the design behind them in the Lauenburg-BIRA tile specification.
 
@@ -148,4 +148,4 @@ Both revisions ship, each with its routed database, GDS and the views above, and
      - 0x0001_0001
      - more than 2 plus the domain's global columns still free
 
-The ECO revision is made from the base routed database with at most 300 cells added or moved. Footprint, pins, macros, clock tree and power grid are the same in both, so either GDS can be placed without touching the chip's floorplan. The base revision is used until the ECO's rule is approved against first-silicon fail maps, because the rule changes which tiles test as repairable.
+The ECO revision is made from the base routed database with at most 300 cells added or moved. Footprint, pins, macros, clock tree and power grid are the same in both, so either GDS can be placed without touching the chip's floorplan. The base revision is used until the ECO's rule is approved against first-silicon fail maps, because the rule changes which tiles test as repairable. The two report alike for every fail map in which no subarray has more than two must-repair columns, because only a third or later must-repair column in a subarray lowers the free count. Beyond that the ECO revision flags a row as must-repair at fewer fails, so its STATUS.TILE_REPAIRABLE and repair registers can differ from the base revision's for the same fail map. Software tells them apart by the REVISION register.
