@@ -154,3 +154,18 @@ The main testbench cannot plant faults in spare-row flops, because they are flop
      - minor
      - The faults run requires a STATUS poll that sees ANALYZING. Saturation cannot be reached from the ports in any test (at most about 200,000 cycles), so the probe bench presets the count.
      - bench: faults; probe bench: test_cycles
+   * - 27
+     - The floorplan's dead-logic sweep removed the stores' must-repair column counts, which the base revision leaves unread, so the ECO had to copy 212 cells back and added 447 against the 300 allowed.
+     - major
+     - The floorplan holds the 32 count flops through the sweep, and the outline is fixed at the frozen netlist's, so that the kept cells cannot move it.
+     - runs/eco_layout.rst, cell count; run route-4
+   * - 28
+     - A leaf buffer that took two neighbouring SRAM clock pins read 85.7 ps of clock slew at SS on its registers at global route.
+     - moderate
+     - Each SRAM clock pin takes a leaf buffer of its own.
+     - run route-4: global route reading
+   * - 29
+     - The ECO's compare of the row total with 2 plus the free count followed the total's adder and failed setup at SS by 302 ps once placed, against the base tile's 20 to 30 ps of slack on the loop.
+     - major
+     - The ECO's store compares the base count beside its increment, each store takes the patch of the ECO netlist that adds the fewest levels within 290 cells, and the layout stage sizes the new cells and swaps base cells on failing paths to SLVT twins (-2.7 ps on placement parasitics).
+     - store proof on the patched pair; ECO bench; runs/eco_layout.rst, trials A to E
