@@ -44,9 +44,9 @@ Clocks
 - In scan shift both clocks run at 100 MHz.
 - Both clock trees start from one point in the east strip. The ``aclk`` pin drives a chain of three
   BUFx2 and three HB4xp67 delay cells ahead of its 112 flops, so that both clocks reach their registers
-  at the same mean insertion delay. In the signed-off base tile (run route-3) the mean arrival at the
-  registers is 307 ps for ``clk`` and 323 ps for ``aclk`` at SS, 234 and 233 ps at TT, and 196 and
-  182 ps at FF. The chain scales less than the core tree between corners, which is why ``aclk`` arrives
+  at the same mean insertion delay. In the signed-off base tile (run route-4) the mean arrival at the
+  registers is 276 ps for ``clk`` and 286 ps for ``aclk`` at SS, 211 and 207 ps at TT, and 177 and
+  163 ps at FF. The chain scales less than the core tree between corners, which is why ``aclk`` arrives
   14 ps ahead at FF. The chip's clock tree sees two BUFx12 inputs at ``clk`` and one BUFx2 input at
   ``aclk``, and must deliver the two edges aligned at the pins.
 

@@ -5,7 +5,7 @@ Every run below is a full-size run of ``bira_tile``, on 8 threads up to the cloc
 finishing run on 12 threads from run route-2 on. Figures from placed databases use ideal clocks,
 placement parasitics, 5% OCV, 35 ps setup uncertainty and the typical-only SRAM Liberty with its 10%
 derate, so they are estimates. Hold is the ideal-clock figure at SS for placed runs. Runs route-2,
-route-2-eco and route-3 are routed and carry the whole sign-off run's figures (extracted, per mode and corner).
+route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's figures (extracted, per mode and corner).
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +160,33 @@ route-2-eco and route-3 are routed and carry the whole sign-off run's figures (e
      - 95,083
      - 13,457 / 56.4%
      - route_3.rst
+   * - route-4-start
+     - d1a353a, flow of 0780d56; ``make signoff`` from a clean checkout
+     - global routing; stopped at the start of detailed routing
+     - +24.9 / 0 at global route
+     - +9.6 at global route
+     - 0
+     - not run
+     - not read
+     - not read
+     - route_4.rst (clock leaf with two SRAMs, 85.7 ps)
+   * - route-4
+     - d1a353a, flow of 2ea1bbd; ``make signoff`` from a clean checkout
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - +18.0 / 0 at SS (sign-off)
+     - +2.5 at FF (sign-off)
+     - 0 after global routing
+     - 0 router violations after 34 iterations; sign-off deck 0
+     - 93,831
+     - 13,376 / 56.2%
+     - route_4.rst
+   * - eco-trial-A to E
+     - ECO patches on route-3 (A, B) and on route-4-start's global route (C to E)
+     - ECO placement and global routing
+     - -302.1 (A) to -2.7 (E) on placement parasitics
+     - not read
+     - not read
+     - not run
+     - 235 to 493 cells added
+     - not read
+     - eco_layout.rst
