@@ -46,14 +46,16 @@
    assign new_column_must_repair = column_total > column_limit;
  
    // FREE ENTRIES
-@@ -283,14 +289,23 @@
+@@ -283,14 +289,25 @@
    end
  
    // DOMAIN REGISTERS
 +  // Must-repair columns beyond the two local columns of a subarray take global columns.
-+  logic global_column_taken;
++  logic [1:0] fail_subarray_columns;
++  logic       global_column_taken;
 +
-+  assign global_column_taken = new_column_must_repair && must_repair_columns[fail_subarray][1];
++  assign fail_subarray_columns = must_repair_columns[fail_subarray];
++  assign global_column_taken = new_column_must_repair && fail_subarray_columns[1];
 +
    always_ff @(posedge clk) begin
      if (!rst_n || clear) begin
