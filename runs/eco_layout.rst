@@ -83,7 +83,7 @@ unrouted nets, then marker passes of the stock size, on 4 threads (14 to 15 GB).
      - 4
      - 1,956
      - not reached
-     - stopped in pass 1 when the session ended
+     - stopped by hand in pass 1
 
 Each try stopped on a pin of a net that the patch had not touched, each time at another place::
 
@@ -174,10 +174,105 @@ cells_removed=103 cells_resized=83 cells_moved=0``.
 The ECO bench (``signoff run signoff/bira_tile_eco.toml --only bench`` in the ECO's source copy) passes
 on the restructured compare, and the store proof on the patched store and reference passes in 141 s.
 
+On the base of run route-4
+--------------------------
+
+``make eco-layout`` and ``make eco-final`` at commit 4d56d61 on route-4's ``6_final.odb``, 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reading
+     - Elapsed
+   * - patch, placement, sizing, leaves, chains, incremental global route
+     - 276 cells added (16 flops), 0 moved, 103 removed; worst setup at SS on placement parasitics -85.1 ps
+       before sizing, -5.3 ps (TNS -29.6 ps) after 38 new cells were resized and 94 base cells took SLVT
+       twins; 610 touched nets
+     - 6 min 35 s
+   * - detailed route of every signal net (91,419 nets unrouted, 1,874 clock nets kept)
+     - 46,006, 6,204, 4,330, 186, 9, 0 violations in six iterations; 52,540 of 93,293 wired nets not
+       touched by the patch got another wire, none lost its wire
+     - 84 min 18 s, 33.8 GB
+   * - finishing stage (the base revision's threshold-voltage ECO, final report, GDS)
+     - setup -15.9 ps on the flow's extraction, +2.6 ps after 14 cells took SLVT twins; hold +4.3 ps
+     - 10 min 32 s and the GDS
+
+The route converged as the base routes do, and the six-try stop on DRT-1231 did not come back.
+
+Sign-off of the ECO revision
+----------------------------
+
+The whole sign-off command on the ECO database, from the ECO's source copy, with the base sign-off's
+jobs and ``--record`` (the ECO's figures are in ``runs/signoff.csv``)::
+
+    signoff run signoff/bira_tile_eco.toml -j 8 --out ../../signoff/bira_tile_eco --record
+    SIGNOFF FAIL bira_tile_eco (not signed off): 26 passed; failed: gatesim, rtl; not applicable: lock,
+    antenna, rebuilt, levels, faults, record
+
+    FAIL  gatesim      18 of 22 items passed
+            fail synth/test=axi: ... ERROR cycle 23: revision: REVISION reads 00010000, expected 00010001
+            fail synth/test=resets: ... AXI reset in mid-traffic: REVISION reads 00010000 (OKAY), expected 00010001
+            (and the same two on the final netlist)
+    FAIL  rtl          4 of 6 items passed
+            fail registers: 904 of 13793 registers' next states differ from the RTL: u_axi_slave.axi_rdata[0],
+                 g_domain[0].u_domain.store_entry[0], ... and 899 more
+            error macros: 12 of 763 macro inputs are undecided, with differences elsewhere
+
+The REVISION miss has a plain cause: ``scripts/eco_patch.py`` patches only the four fail stores, and the
+REVISION constant of the patched RTL lives in the AXI slave's read mux, so neither the ECO netlist nor
+its layout carries it. The other register differences of the ``rtl`` check, on the domains'
+``store_entry`` registers, were not diagnosed before this record was written. The bench runs that
+exercise the ECO's rule (``faults`` with the ECO cases) pass on both ECO netlists, and each store's patch
+is proved against an ECO-synthesized store, so the two checks disagree. Sign-off's ``equiv`` passed on the
+patched synthesis netlist although the gate-level runs read the base REVISION from it. That was not
+looked into either. Both failures stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, extracted)
+     - base (route-4)
+     - ECO
+   * - setup WNS ``func`` SS / TT / FF
+     - +18.0 / +232.9 / +333.1 ps
+     - +2.6 / +253.3 / +348.8 ps
+   * - hold WNS SS / TT / FF
+     - +15.9 / +8.1 / +2.5 ps
+     - +15.7 / +7.6 / +1.8 ps
+   * - clock-pin slew at TT, port skew of ``core_clk`` at SS
+     - 53.2 ps, 32.2 ps
+     - 53.2 ps, 31.4 ps
+   * - data slew worst at SS
+     - 315.5 ps
+     - 309.3 ps
+   * - cells, utilization, IR drop
+     - 93,831, 56.2%, 1.60%
+     - 94,004, 56.3%, 1.60%
+   * - frozen check against route-4
+     - 
+     - 11 of 11; 276 added, 0 moved, 108 resized (Vt twins), 103 removed, 70,527 nets rerouted
+   * - goal: cells added or moved, at most 300
+     - 
+     - 276
+   * - DRC, LVS, coverage, mutants
+     - pass
+     - pass (0 violations; 98.9% / 98.7%; 30 of 30, 20 of 20)
+
+The ECO's own checks on its database pass: ``make eco-scan-shift`` (16 of 16 chains, 13,932 scan flops,
+the cut chain fails), ``make check-targets`` on its ``6_final.odb`` (SLVT 19.18% of 94,004 cells, the
+starting utilization, both self-tests fail) and the four-state run of the patched RTL.
+
+After the run, the four-state run of the patched RTL could not compile: Icarus does not elaborate the
+ECO store's ``must_repair_columns[fail_subarray][1]`` in a continuous assignment. The patch now reads the
+subarray's count into a signal of its own first, which is the same logic, and the four-state run
+passes. The store proof and the ECO bench ran again on it. The layout and netlists of eco-1 came from the
+line as it was.
+
 What failed or is open
 ----------------------
 
-- The patch has not been routed on the signed-off base yet, and no whole sign-off run of the ECO revision
-  has been made.
+- The ECO revision is not signed off: ``gatesim`` and ``rtl`` fail as above. The REVISION constant needs a
+  patch of the AXI slave's read data in the netlist and a new layout run.
 - The levels count is a proxy for the loop's timing. It chose well here, but it reads the synthesized
   netlists' levels, not the placed delays.

@@ -190,3 +190,13 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - 235 to 493 cells added
      - not read
      - eco_layout.rst
+   * - eco-1
+     - ECO patch of commit 02e0fe1 on route-4's database, flow of 4d56d61
+     - GDS of ``bira_tile_eco``; whole sign-off run, SIGNOFF FAIL (gatesim, rtl)
+     - +2.6 / 0 at SS (sign-off)
+     - +1.8 at FF (sign-off)
+     - 0 after incremental global routing
+     - 0 router violations after 6 iterations; sign-off deck 0
+     - 94,004 (276 added, 0 moved)
+     - 13,399 / 56.3%
+     - eco_layout.rst

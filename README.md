@@ -6,58 +6,70 @@ SRAMs, reads or writes one line per cycle on a valid/ready port along its west e
 faults after power-on. A March C- test runs over all 17 macros and the 24 spare rows in parallel, a fail
 store in each of the four domains classifies the fails in one cycle each, and one analyzer assigns local
 and global spare rows and columns. The host starts the test, reads the result and reloads a repair from
-fuses over an AXI4-Lite slave on the east edge. A second revision, `bira_tile_eco`, will carry the
+fuses over an AXI4-Lite slave on the east edge. A second revision, `bira_tile_eco`, carries the
 must-repair ECO on the same layout.
 
 ![routed tile](runs/bira_tile_route.png)
 
-The picture shows the routed tile (run route-3): four domain bands stacked south to north, each with two
+The picture shows the routed tile (run route-4): four domain bands stacked south to north, each with two
 face-to-face macro pairs and the fail store between them, and the global column macro on the east edge.
 The placed tile is in `runs/bira_tile_place.png`.
 
 ## Status
 
-The base revision passes the whole sign-off command: SIGNOFF PASS at `bira_tile`, 29 checks passed, at
-commit 85c488a on the database and GDS of run route-3, with `signoff/pending` empty. The design as a
-whole is not signed off yet, because the ECO revision is not built and because no single `make signoff`
-has ended in SIGNOFF PASS. Route-3 is one
-`make signoff` from a clean checkout of commit c9e4530 (2 h 48 min on this machine). Its own sign-off
-step ended SIGNOFF FAIL only because the two pending rows written for route-2's misses had nothing left
-under them; commit 85c488a removed them and changed no flow input. The project's own checks (scan
-shift, SLVT, utilization, four-state) pass on route-3's database. Run records: `runs/route_3.rst`, and
-`runs/route_full.rst` for the earlier routed runs. The ECO revision `bira_tile_eco` is not built yet:
-its RTL, model and bench patches, its store proof and its netlist patch are in place (`eco/`,
-`scripts/eco_patch.py`). The first run of its layout stage added 447 cells, over the 300 allowed, and
-its detailed route did not finish (`runs/eco_first.rst`).
+The base revision `bira_tile` is signed off. Run route-4 is one `make signoff` from a clean checkout of
+commit 2ea1bbd (build folder empty): SIGNOFF PASS at `bira_tile`, 29 checks passed, `signoff/pending`
+empty, and the project's own checks (scan shift, SLVT, utilization, four-state) pass on its database.
+The make was held for 97 minutes between the finishing stage and the sign-off run, so that the ECO
+revision's detailed route could use the machine's memory alone. Route-4 keeps the fail stores'
+must-repair column counts, which the ECO reads, in the layout, on the fixed outline of route-3, and gives
+each SRAM clock pin a leaf buffer of its own. Run record: `runs/route_4.rst`.
+
+The ECO revision `bira_tile_eco` is built but not signed off. Its layout stage ran on route-4's
+database at commit 4d56d61: 276 cells added, 0 moved (goal at most 300), placed beside the stores, sized,
+with base cells on failing paths swapped to SLVT twins, and every signal wire rebuilt by the detailed
+router. Its whole sign-off run ends SIGNOFF FAIL with 26 checks passed: setup +2.6 ps at SS, hold +1.8
+ps at FF, frozen 11 of 11, DRC and LVS pass, but `gatesim` fails on the REVISION register (0x0001_0000
+read where the patched RTL gives 0x0001_0001, because the netlist patch covers only the fail stores) and
+`rtl` finds 904 registers whose next states differ from the patched RTL, the REVISION bit and the
+domains' `store_entry` registers among them, not diagnosed yet. Both stand in `signoff/pending`. Run
+record: `runs/eco_layout.rst`. Release 1.0 is not made.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit message.
 
-| target (specification) | measured | run |
+| target (specification) | measured `bira_tile` | run |
 |---|---|---|
-| setup at SS with 5% OCV, 35 ps uncertainty | `func` SS / TT / FF: +32.0 / +260.7 / +322.5 ps; `shift`: +7,227 / +7,388 / +7,476 ps (sign-off, extracted); TNS 0 in every mode and corner; the flow's threshold-voltage ECO found nothing to swap | route-3 |
-| hold at SS and FF, 8 ps uncertainty | `func` and `shift` alike: +17.7 ps at SS, +10.9 at TT, +1.2 at FF; TNS 0 | route-3 |
-| clock trees, port registers (kit rule: 5% of the period) | `core_clk` port registers within 44.2 ps of the mean at SS (limit 58.8 ps), `axi_clk` within 9.8 ps; clock-pin slew at TT: worst 45.5 ps, 0 of 13,901 pins over 60 ps | route-3 |
-| slew 320 ps | worst 252.7 ps at SS, 220.9 at TT, 222.4 at FF; capacitance worst 11.7 of 23.0 fF | route-3 |
-| SLVT at most 28% of cells | 18.69% of 95,083 cells in the final database (`scripts/check_slvt.tcl`) | route-3 |
-| 1.6:1 rectangle, 50% starting utilization, die at most 36,430 um2 | 151.285 x 240.760 um die (36,423 um2), core 149.094 x 238.410 um (35,546 um2), 1.599:1, 50.05% at the start (`scripts/check_utilization.tcl`); 56.4% in sign-off's count of the routed tile (cells 13,457 um2, macros 6,352 um2) | route-3 |
-| signals on M1 to M7, power on M8 and M9 | 0 global-route overflow (M2 40.1%, M3 52.1%); 0 detailed-route violations after 6 iterations; 0 nets above M7; 851,824 um of wire | route-3 |
-| DRC, LVS, antenna | sign-off deck: 0 violations in 258 rules (57,355 markers in rules that stock blocks also break, not judged); LVS by tracing metal and vias to the pins (the kit has no LVS deck): 0 shorts, 0 opens; antennas: the kit has no antenna rules | route-3 |
-| static IR drop at most 3% per rail | VSS 1.35% (9.42 mV), VDD 1.29% (9.04 mV) (sign-off, fed at the bump points) | route-3 |
-| power | 91.1 mW at TT on the bench run `workload`, 66.8 mW of it the macros' Liberty figures, 2.6 mW leakage | route-3 |
-| placed cells: about 52,000 in the requirements (an estimate), 86,000 in the corrected planned size of the specification (section Size, at 16 dependent entries) | 85,567 placed at the frozen RTL; 95,083 in the routed tile, after the clock trees, the leaf buffers, slew repair and hold repair | ci-d1a353a, route-3 |
-| one line per cycle (`FIGURE line_rate`) | 1.0 | bench `workload`, commit d1a353a |
-| clean tile test and analysis within 3,000 cycles (`FIGURE clean_test_cycles`) | 2,580 | bench `clean`, commit d1a353a |
+| setup at SS with 5% OCV, 35 ps uncertainty | `func` SS / TT / FF: +18.0 / +232.9 / +333.1 ps; `shift`: +7,233 / +7,393 / +7,484 ps (sign-off, extracted); TNS 0 in every mode and corner; the flow's threshold-voltage ECO swapped 2 cells | route-4 |
+| hold at SS and FF, 8 ps uncertainty | `func` and `shift` alike: +15.9 ps at SS, +8.1 at TT, +2.5 at FF; TNS 0 | route-4 |
+| clock trees, port registers (kit rule: 5% of the period) | `core_clk` port registers within 32.2 ps of the mean at SS (limit 58.8 ps), `axi_clk` within 10.2 ps; clock-pin slew at TT: worst 53.2 ps, 0 of 13,933 pins over 60 ps | route-4 |
+| slew 320 ps | worst 315.5 ps at SS, 242.5 at TT, 249.5 at FF; capacitance worst 13.0 of 23.0 fF | route-4 |
+| SLVT at most 28% of cells | 19.01% of 93,831 cells in the final database (`scripts/check_slvt.tcl`) | route-4 |
+| 1.6:1 rectangle, 50% starting utilization, die at most 36,430 um2 | 151.285 x 240.760 um die (36,423 um2, fixed), core 149.094 x 238.410 um (35,546 um2), 1.599:1, 50.12% at the start (`scripts/check_utilization.tcl`); 56.2% in sign-off's count of the routed tile (cells 13,376 um2, macros 6,352 um2) | route-4 |
+| signals on M1 to M7, power on M8 and M9 | 0 global-route overflow (M2 40.2%, M3 52.0%); 0 detailed-route violations after 34 iterations; 0 nets above M7; 852,575 um of wire | route-4 |
+| DRC, LVS, antenna | sign-off deck: 0 violations (56,215 markers in 17 rules that stock blocks also break, not judged); LVS by tracing metal and vias to the pins (the kit has no LVS deck): pass; antennas: the kit has no antenna rules | route-4 |
+| static IR drop at most 3% per rail | worst rail 1.60% (11.2 mV) (sign-off, fed at the bump points) | route-4 |
+| power | 90.8 mW at TT on the bench run `workload`, 66.8 mW of it the macros' Liberty figures, 2.6 mW leakage | route-4 |
+| placed cells: about 52,000 in the requirements (an estimate), 86,000 in the corrected planned size of the specification (section Size, at 16 dependent entries) | 85,567 placed at the frozen RTL; 87,721 cells after synthesis and 93,831 in the routed tile, after the clock trees, the leaf buffers, slew repair and hold repair | ci-d1a353a, route-4 |
+| one line per cycle (`FIGURE line_rate`) | 1.0 | bench `workload`, route-4 |
+| clean tile test and analysis within 3,000 cycles (`FIGURE clean_test_cycles`) | 2,580 | bench `clean`, route-4 |
 | restructured fail store equal to the reference at every port and cycle | proved, 149 s at 16 dependents | `scripts/prove_store.sh`, commit 82e7656 |
-| bench coverage of all runs, 90% of lines and of branches | 98.9% of lines, 98.7% of branches (sign-off `coverage`, probe bench included); mutants 30 of 30 and 20 of 20 | route-3 at 85c488a |
-| gate-level simulation of the routed netlist | 11 bench runs from 4 starts each pass on the synthesized and on the final netlist (sign-off `gatesim`, 22 of 22) | route-3 |
-| scan: 16 chains flushed through every stage | 16 of 16 chains, 13,884 scan flops, 1,902 shifts each (`scripts/scan_shift.sh` on `6_final.odb`) | route-3 |
+| bench coverage of all runs, 90% of lines and of branches | 98.9% of lines, 98.7% of branches (sign-off `coverage`, probe bench included); mutants 30 of 30 and 20 of 20 | route-4 |
+| gate-level simulation of the routed netlist | 11 bench runs from 4 starts each pass on the synthesized and on the final netlist (sign-off `gatesim`, 22 of 22) | route-4 |
+| scan: 16 chains flushed through every stage | 16 of 16 chains, 13,916 scan flops, 1,906 shifts each (`scripts/scan_shift.sh` on `6_final.odb`) | route-4 |
 
-Stage runtimes (route-3, from the flow's logs): synthesis 4.3 min, floorplan 1.4 min, placement 10.2
-min, clock trees 6.7 min (8 threads); global routing 20.1 min, detailed routing 82.1 min (35.8 GB),
-finishing with the ECO 11.1 min (12 threads); a whole sign-off run 31 min on 8 jobs; `make signoff` in
-all 2 h 48 min. Figures from sign-off rest on the
-typical-only fakeram Liberty for every path that touches a macro.
+| target (specification), ECO revision | measured `bira_tile_eco` | run |
+|---|---|---|
+| sign-off | SIGNOFF FAIL: 26 passed, `gatesim` and `rtl` failed (listed in `signoff/pending`) | eco-1 |
+| at most 300 cells added or moved | 276 added, 0 moved (108 resized to their SLVT twins, 103 removed) | eco-1 |
+| setup / hold, `func` | setup +2.6 / +253.3 / +348.8 ps at SS / TT / FF; hold +15.7 / +7.6 / +1.8 ps | eco-1 |
+| clocks, slew, DRC, LVS, IR drop | clock-pin slew 53.2 ps at TT; data slew worst 309.3 ps at SS; DRC 0; LVS pass; IR drop 1.60% | eco-1 |
+| scan | 16 of 16 chains, 13,932 scan flops (`make eco-scan-shift`) | eco-1 |
+
+Stage runtimes (route-4, from the flow's logs): synthesis 4.5 min, floorplan 1.2 min, placement 8.1
+min, clock trees 5.0 min (8 threads); global routing 17.6 min, detailed routing 76.7 min (35.6 GB),
+finishing with the ECO 9.6 min (12 threads); the whole sign-off run about 31 min on 8 jobs; `make signoff` in all 4 h 7 min with the 97-minute hold, about 2 h 30 min without it. Figures from
+sign-off rest on the typical-only fakeram Liberty for every path that touches a macro.
 
 ## Building and testing
 
@@ -74,7 +86,10 @@ on the placed database. Each own check also runs once on its deliberate bad inpu
 
 rebuilds the tile from a clean checkout to GDS, runs the whole sign-off command on it
 (`build/signoff/bira_tile`), then the scan shift simulation, the SLVT and utilization checks on the final
-database and the four-state run. Other targets: `make synth`, `make floorplan`, `make place`,
+database and the four-state run. It then builds the ECO revision on the base database (`make
+eco-signoff`: the netlist patch and its proof, the store proof on the patched RTL, the layout stage and
+the finishing stage) and runs the same sign-off and own checks on it (`build/signoff/bira_tile_eco`).
+Either revision failing fails the target. Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make final`, `make image`, `make image-final`, `make power-grid`,
 `make scan-shift`, `make eco-guard-test` (the threshold-voltage ECO's guards on planted faults, then
 the finishing stage again), `make handoff` (the hand-off views of a routed revision, listed in the
@@ -109,7 +124,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 | check | seen to fail on |
 |---|---|
 | `scripts/prove_store.sh` | `tests/cases/bira_fail_store_column_limit_bug.sv` (column limit compare off by one), in every CI run |
-| `scripts/check_floorplan.tcl` | a placed database with `rtr_wdata[100]` moved 5 um, and one with a cut scan input and subarray 6 turned to R0 (run by hand once) |
+| `scripts/check_floorplan.tcl` | a placed database with `rtr_wdata[100]` moved 5 um, and one with a cut scan input and subarray 6 turned to R0 (run by hand once); a flow configuration that sizes the die by `CORE_UTILIZATION` instead of the fixed outline (run by hand once) |
 | `model/test_model.py` | a copy of the model with the column limit compare changed to `>=` (run by hand once) |
 | `scripts/fourstate.sh`: Icarus, four-state, no control output unknown after reset | `tests/cases/bira_axi_slave_no_reset.sv` (`aresetn` no longer clears `axi_bvalid`), in every CI run |
 | `scripts/check_slvt.tcl`: SLVT at most 28% of cells | the same database with every second LVT cell swapped to SLVT in memory, in every CI run |
@@ -120,29 +135,31 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 
 ## Open items and known weaknesses
 
-- The tile places 85,567 cells at the frozen RTL and holds 95,083 once routed, against the 52,000 that
+- The tile places 85,567 cells at the frozen RTL and holds 93,831 once routed (route-4), against the 52,000 that
   the requirements estimate and the 86,000 of the corrected planned size. The fail stores (about 6,100
   cells each at 16 dependents), the column steering of the 16 subarray slices and the five-entry fail
   queues are the largest parts. Nothing is padded or removed to change the figure.
-- Hold at FF is +1.2 ps in both modes (route-3), on a fail store path. Hold repair reaches +10 ps at
-  global route, and the legalization and incremental routing after it take most of that back.
-- The slowest clock pins (45.5 ps at TT) sit on leaves that also clock an SRAM; the SRAMs share the
-  nearest register leaf rather than having leaves of their own.
-- Route-3's own `make signoff` ended SIGNOFF FAIL on two pending rows that had nothing left under them,
-  so make stopped before the own checks, which ran by hand on the same database. A `make signoff` of
-  the final commit from a clean checkout, in one go, has not been run. It takes about 2 h 50 min on
-  this machine and is not part of CI, whose flow ends at placement.
-- ECO with wire changes: the incremental route of a 120-buffer patch on route-2's database routed only
-  the new nets (`runs/eco_route_trial.rst`) but was stopped before it reached 0 violations. Why the earlier
-  trial rerouted the whole tile instead was not established. The ECO revision's layout
-  stage (`make eco-layout`) reads the patch cut against the synthesized netlist, so 212 base cells that
-  the routed database no longer holds under those names were copied in, and `flow/eco_incremental_trial.tcl`
-  is a trial outside the flow. The
-  threshold-voltage ECO's guards fail on the planted faults of `make eco-guard-test` (a moved cell, a
-  lost wire); the instance-count and Vt-twin guards have no planted fault yet.
-- The ECO netlist patch (`scripts/eco_patch.py`) adds 235 cells and removes 102, against the
-  specification's estimate of 136 added. Its net matching is by simulation alone, and its proof is
-  against the ECO-synthesized stores, not the RTL; the patch has not been timed.
+- Hold at FF is +2.5 ps in both modes (route-4). Hold repair reaches +10 ps at global route, and the
+  legalization and detailed routing after it take most of that back.
+- The worst data slew is 315.5 ps at SS (route-4), 4.5 ps under the limit, on a repair register input.
+- Each SRAM clock pin has a leaf buffer of its own since route-4. The slowest clock pins (53.2 ps at TT)
+  are global-row registers of domain 0, spread over the four subarrays of the domain.
+- `make signoff` now builds and judges both revisions. Route-4's run of it (commit 2ea1bbd) was held for
+  97 minutes between the finishing stage and the sign-off run, and its ECO half, which at that commit
+  still held the first ECO patch, was stopped; the ECO revision was built by hand from the later flow. One
+  `make signoff` that builds and signs off both revisions from a clean checkout has not been run. It
+  should take about 4 h 30 min on this machine and is not part of CI, whose flow ends at placement.
+- The ECO's detailed route rebuilds every signal wire along the kept guides, because six tries that
+  routed only the touched nets each stopped on a pin of an untouched net without an access point
+  (DRT-1231, `runs/eco_layout.rst`). The clock wires stay. `flow/eco_incremental_trial.tcl` is the
+  earlier trial outside the flow (`runs/eco_route_trial.rst`). The threshold-voltage ECO's guards fail on
+  the planted faults of `make eco-guard-test` (a moved cell, a lost wire); the instance-count and
+  Vt-twin guards have no planted fault yet.
+- The ECO netlist patch (`scripts/eco_patch.py`) adds 276 cells, 16 of them flops, against the
+  specification's estimate of 136. Its net matching is by simulation, each store's patch is proved
+  against the ECO-synthesized store it was cut from, and sign-off's `equiv` proves the patched netlist
+  against the patched RTL. Its choice among the four ECO store netlists counts logic levels of the
+  synthesized netlists, not placed delays.
 - Gate-level simulation of the routed netlist passes all 22 items, the bench run `review` included; the
   `shift_exit` flops of commit d1a353a block the macro write on the first edge after scan shifting that
   failed on the clock-tree netlist before the freeze. The clock-tree netlist of the frozen RTL also
