@@ -221,10 +221,12 @@ jobs and ``--record`` (the ECO's figures are in ``runs/signoff.csv``)::
 
 The REVISION miss has a plain cause: ``scripts/eco_patch.py`` patches only the four fail stores, and the
 REVISION constant of the patched RTL lives in the AXI slave's read mux, so neither the ECO netlist nor
-its layout carries it. The other register differences of the ``rtl`` check, on the domains'
-``store_entry`` registers, were not diagnosed before this record was written. The bench runs that
+its layout carries it. Of the 904 registers that the ``rtl`` check reports, its list of points
+(``rtl/points.txt``) names that one as differing. The other 903 are the domains' ``store_entry``
+registers, for which it found no partner, and after them 926 fail store registers and 12 macro inputs
+stay undecided. Why those registers go unmatched was not diagnosed before this record was written. The bench runs that
 exercise the ECO's rule (``faults`` with the ECO cases) pass on both ECO netlists, and each store's patch
-is proved against an ECO-synthesized store, so the two checks disagree. Sign-off's ``equiv`` passed on the
+is proved against an ECO-synthesized store, so nothing yet points to a functional difference there. Sign-off's ``equiv`` passed on the
 patched synthesis netlist although the gate-level runs read the base REVISION from it. That was not
 looked into either. Both failures stand in ``signoff/pending``.
 
@@ -262,6 +264,11 @@ looked into either. Both failures stand in ``signoff/pending``.
 The ECO's own checks on its database pass: ``make eco-scan-shift`` (16 of 16 chains, 13,932 scan flops,
 the cut chain fails), ``make check-targets`` on its ``6_final.odb`` (SLVT 19.18% of 94,004 cells, the
 starting utilization, both self-tests fail) and the four-state run of the patched RTL.
+
+``make handoff REVISION=bira_tile_eco REVISION_RESULTS=build/bira_tile_eco/results/asap7/bira_tile/eco``
+wrote every view of the revision, and its checks read them back: the SS, TT and FF models with
+clock-to-output falling from SS to FF, the netlist with the abstract, the SPEF and both SDCs (setup
++2.6 ps and hold +15.8 ps at SS with the ``func`` SDC), and the power netlist.
 
 After the run, the four-state run of the patched RTL could not compile: Icarus does not elaborate the
 ECO store's ``must_repair_columns[fail_subarray][1]`` in a continuous assignment. The patch now reads the

@@ -31,8 +31,8 @@ with base cells on failing paths swapped to SLVT twins, and every signal wire re
 router. Its whole sign-off run ends SIGNOFF FAIL with 26 checks passed: setup +2.6 ps at SS, hold +1.8
 ps at FF, frozen 11 of 11, DRC and LVS pass, but `gatesim` fails on the REVISION register (0x0001_0000
 read where the patched RTL gives 0x0001_0001, because the netlist patch covers only the fail stores) and
-`rtl` finds 904 registers whose next states differ from the patched RTL, the REVISION bit and the
-domains' `store_entry` registers among them, not diagnosed yet. Both stand in `signoff/pending`. Run
+`rtl` reports 904 registers: the REVISION bit differs, and the domains' 903 `store_entry` registers find no
+partner in the RTL, which leaves the fail store registers undecided; that is not diagnosed yet. Both stand in `signoff/pending`. Run
 record: `runs/eco_layout.rst`. Release 1.0 is not made.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
