@@ -133,7 +133,7 @@ The logs of every session are kept in ``build/handoff/REVISION/logs/``.
 Revisions
 ---------
 
-Both revisions ship, each with its routed database, GDS and the views above, and each with a sign-off record.
+Both revisions ship, each with its routed database, GDS and the views above, and each with a sign-off record. The base revision is signed off (run route-4). The ECO revision's views are built and read back, but the revision is not signed off yet, and its netlist and layout still read REVISION 0x0001_0000 (runs/eco_layout.rst).
 
 .. list-table::
    :header-rows: 1

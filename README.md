@@ -18,8 +18,8 @@ The placed tile is in `runs/bira_tile_place.png`.
 ## Status
 
 The base revision `bira_tile` is signed off. Run route-4 is one `make signoff` from a clean checkout of
-commit 2ea1bbd (build folder empty): SIGNOFF PASS at `bira_tile`, 29 checks passed, `signoff/pending`
-empty, and the project's own checks (scan shift, SLVT, utilization, four-state) pass on its database.
+commit 2ea1bbd (build folder empty): SIGNOFF PASS at `bira_tile`, 29 checks passed, no row for
+`bira_tile` in `signoff/pending`, and the project's own checks (scan shift, SLVT, utilization, four-state) pass on its database.
 The make was held for 97 minutes between the finishing stage and the sign-off run, so that the ECO
 revision's detailed route could use the machine's memory alone. Route-4 keeps the fail stores'
 must-repair column counts, which the ECO reads, in the layout, on the fixed outline of route-3, and gives
@@ -29,11 +29,12 @@ The ECO revision `bira_tile_eco` is built but not signed off. Its layout stage r
 database at commit 4d56d61: 276 cells added, 0 moved (goal at most 300), placed beside the stores, sized,
 with base cells on failing paths swapped to SLVT twins, and every signal wire rebuilt by the detailed
 router. Its whole sign-off run ends SIGNOFF FAIL with 26 checks passed: setup +2.6 ps at SS, hold +1.8
-ps at FF, frozen 11 of 11, DRC and LVS pass, but `gatesim` fails on the REVISION register (0x0001_0000
-read where the patched RTL gives 0x0001_0001, because the netlist patch covers only the fail stores) and
-`rtl` reports 904 registers: the REVISION bit differs, and the domains' 903 `store_entry` registers find no
-partner in the RTL, which leaves the fail store registers undecided; that is not diagnosed yet. Both stand in `signoff/pending`. Run
-record: `runs/eco_layout.rst`. Release 1.0 is not made.
+ps at FF, frozen 11 of 11, DRC and LVS pass. `gatesim` fails on the REVISION register, which reads
+0x0001_0000 where the patched RTL gives 0x0001_0001, because the netlist patch covers only the fail
+stores. `rtl` reports 904 registers: the REVISION bit differs, and the domains' 903 `store_entry`
+registers find no partner in the RTL, which leaves the fail store registers undecided. That second part
+is not diagnosed yet. Both stand in `signoff/pending`. Run record: `runs/eco_layout.rst`. Release 1.0 is
+not made.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit message.
