@@ -226,9 +226,10 @@ its layout carries it. Of the 904 registers that the ``rtl`` check reports, its 
 registers, for which it found no partner, and after them 926 fail store registers and 12 macro inputs
 stay undecided. Why those registers go unmatched was not diagnosed before this record was written. The bench runs that
 exercise the ECO's rule (``faults`` with the ECO cases) pass on both ECO netlists, and each store's patch
-is proved against an ECO-synthesized store, so nothing yet points to a functional difference there. Sign-off's ``equiv`` passed on the
-patched synthesis netlist although the gate-level runs read the base REVISION from it. That was not
-looked into either. Both failures stand in ``signoff/pending``.
+is proved against an ECO-synthesized store, so nothing yet points to a functional difference there. Sign-off's ``equiv`` compares the final netlist with ``files.synth``, which in
+eco-1 was the patched base netlist, so it held the layout to the patch and could not see the REVISION
+miss. ``files.synth`` of the ECO configuration is now the patched RTL synthesized afresh (not run yet).
+Both failures stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

@@ -7,9 +7,10 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 # ECO REVISION
 # The configuration runs from the ECO's source copy (make eco-src), whose design.json, RTL and benches carry
-# the patches. The layout is the ECO stage's, and the netlist is the base netlist with the patch applied.
+# the patches. The layout is the ECO stage's. The synthesis netlist is the patched RTL synthesized afresh,
+# so that equiv holds the patched layout to it and not to the patch it was made from.
 [files]
-synth = "../../eco_patch/bira_tile_eco.v"
+synth = "../synth/results/asap7/bira_tile/base/1_2_yosys.v"
 odb = "../../bira_tile_eco/results/asap7/bira_tile/eco/6_final.odb"
 gds = "../../bira_tile_eco/results/asap7/bira_tile/eco/6_final.gds"
 
