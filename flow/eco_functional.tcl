@@ -67,8 +67,8 @@ proc pin_place { iterm } {
 }
 
 # BASE NETLIST
-# Cell pins of each fail store module by net, from the synthesized netlist that the patch was computed on.
-# They find the routed net of a store port, or of a net that the flow renamed.
+# Cell pins of each patched module (fail stores, AXI slave) by net, from the synthesized netlist that the patch
+# was computed on. They find the routed net of a module port, or of a net that the flow renamed.
 set stream [open [dict get $patch base_netlist]]
 set netlist_lines [split [read $stream] \n]
 close $stream
@@ -398,14 +398,19 @@ global_connect
 # PLACEMENT TARGETS
 # Each new cell goes to the mean of what it connects to: for a base net the nearest pin on it, for a new
 # net the other new cells and the base pins moved onto it. A few rounds let chains of new cells settle
-# between their ends. Cells with no base pin anywhere start at the store's clock gate.
+# between their ends. Cells with no base pin anywhere start at the store's clock gate; in the AXI slave,
+# which has no new flops, at the mean of the base pins that the patch reads.
 dict for {store data} $stores {
   dict with data {
-    set gate [$block findInst "[regsub {u_fail_store/$} $prefix {}]u_store_gate/u_gate"]
-    if { $gate eq "NULL" } {
-      error "eco: no store clock gate beside $prefix"
+    if { [string match "*/u_fail_store/" $prefix] } {
+      set gate [$block findInst "[regsub {u_fail_store/$} $prefix {}]u_store_gate/u_gate"]
+      if { $gate eq "NULL" } {
+        error "eco: no store clock gate beside $prefix"
+      }
+      set start [$gate getLocation]
+    } else {
+      set start ""
     }
-    set start [$gate getLocation]
     set candidates [dict create]
     set net_pins [dict create]
     foreach cell $cells {
@@ -439,6 +444,17 @@ dict for {store data} $stores {
     dict for {key found} $candidates {
       if { ![llength $found] } {
         error "eco: base net $key of $store is not in the database"
+      }
+    }
+    if { $start eq "" } {
+      set points [lmap found [dict values $candidates] { lindex $found 0 1 }]
+      if { ![llength $points] } {
+        error "eco: the patch of $store reads no base net to start its cells at"
+      }
+      set start [list [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }] \
+        [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]]
+      foreach cell $cells {
+        dict set place [lindex $cell 0] $start
       }
     }
 
@@ -663,6 +679,9 @@ set flop_leaf [dict create]
 set leaf_flops [dict create]
 dict for {store data} $stores {
   set prefix [dict get $data prefix]
+  if { ![llength [lsearch -all -index 2 [dict get $data cells] 1]] } {
+    continue
+  }
   set gate [$block findInst "[regsub {u_fail_store/$} $prefix {}]u_store_gate/u_gate"]
   set leaves [gate_leaves $gate]
   if { ![llength $leaves] } {

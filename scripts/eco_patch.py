@@ -19,8 +19,19 @@ LIBERTY_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "lib", "NLDM")
 BASE_NETLIST = "build/bira_tile/results/asap7/bira_tile/base/1_2_yosys.v"
 ECO_NETLIST = "build/eco/synth/results/asap7/bira_tile/base/1_2_yosys.v"
 STORE_MODULE = re.compile(r"^bira_fail_store\$bira_tile\.(.+)\.(u_fail_store)$")
+# The AXI slave holds the REVISION constant, which the ECO changes in its read-data register bit 0.
+SLAVE_MODULE = re.compile(r"^bira_axi_slave\$bira_tile\.(u_axi_slave)$")
 INVERTER = "INVx1_ASAP7_75t_L"
+OR_GATE = "OR2x2_ASAP7_75t_L"
+AND_OR_GATE = "AO21x1_ASAP7_75t_L"           # Y = A1 & A2 | B
+AND_GATES = {3: "AND3x1_ASAP7_75t_L", 4: "AND4x1_ASAP7_75t_L"}
+SLAVE_PROOF_TRIES = 12
+MAX_TERM_NETS = 4
+NEIGHBOURHOOD_ROUNDS = 3
+NEIGHBOURHOOD_LANES = 24
+BEAM_WIDTH = 24
 RESET_PORT = "rst_n"
+RESET_PORTS = ("rst_n", "aresetn")
 CLEAR_PORT = "clear"
 CLOCK_PORT = "clk"
 TOTALS = ("added_total", "removed", "reconnected_pins")
@@ -38,6 +49,18 @@ def fail(message):
 
 
 # LIBERTY
+def module_parts(module_name):
+    # Hierarchy levels of a patched module's instance: a fail store or the AXI slave
+    match = STORE_MODULE.match(module_name) or SLAVE_MODULE.match(module_name)
+    if not match:
+        fail(f"{module_name} is neither a fail store nor the AXI slave")
+    return match.groups()
+
+
+def instance_of(module_name):
+    return ".".join(module_parts(module_name))
+
+
 def liberty_files():
     paths = set(glob.glob(os.path.join(LIBERTY_DIR, "*LVT*SS*")) + glob.glob(os.path.join(LIBERTY_DIR, "*SLVT*SS*")))
     paths = sorted(path for path in paths if "FAKE" not in path and "SRAM" not in path)
@@ -87,7 +110,7 @@ class CellLibrary:
 # NETLISTS
 def dump_json(netlist, json_path, libraries, log_path):
     script = [f"read_liberty -lib {path}" for path in libraries]
-    script += [f"read_verilog {netlist}", "select *u_fail_store", f"write_json -selected -noscopeinfo {json_path}"]
+    script += [f"read_verilog {netlist}", "select *u_fail_store *u_axi_slave", f"write_json -selected -noscopeinfo {json_path}"]
     result = subprocess.run(["yosys", "-q", "-l", log_path, "-p", "; ".join(script)], capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(json_path):
         fail(f"yosys could not dump {netlist} (see {log_path})")
@@ -314,7 +337,8 @@ def stimulus(eco, rng, lanes, random_vectors, unconstrained):
         clear_pulses = mask
         for _ in range(5):
             clear_pulses &= rng.getrandbits(lanes)
-        values[("port", RESET_PORT, 0)] = 0 if cycle == 1 else mask
+        for port in RESET_PORTS:
+            values[("port", port, 0)] = 0 if cycle == 1 else mask
         values[("port", CLEAR_PORT, 0)] = 0 if cycle == 1 else clear_pulses
         if cycle in SNAPSHOT_CYCLES:
             snapshots.append(values)
@@ -585,6 +609,8 @@ class Patch:
         self.reconnect = {key: value for key, value in self.reconnect.items() if key[0] not in self.removed}
 
     def depth(self):
+        if getattr(self, "levels", None) is not None:
+            return self.levels
         # Logic levels that the patch adds to the insertion loop: the level of each new net that replaces a
         # base net, counted from the base flops and ports and from the new flops, over that base net's own
         level = {}
@@ -743,7 +769,7 @@ def prove(libraries, gold, gate, module_names, folder, threads):
     os.makedirs(folder, exist_ok=True)
 
     def run(module_name):
-        label = ".".join(STORE_MODULE.match(module_name).groups())
+        label = instance_of(module_name)
         script_path = os.path.join(folder, f"{label}.ys")
         log_path = os.path.join(folder, f"{label}.log")
         with open(script_path, "w") as handle:
@@ -801,7 +827,8 @@ def patch_store(instance, base, eco, library, seed_number):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Gate-level ECO of the fail stores by functional matching")
+    parser = argparse.ArgumentParser(description="Gate-level ECO of the fail stores and the AXI slave by functional "
+                                                 "matching")
     parser.add_argument("--base", default=BASE_NETLIST)
     parser.add_argument("--eco", default=ECO_NETLIST)
     parser.add_argument("--out", default="build/eco_patch")
@@ -828,30 +855,41 @@ def main():
         eco_job = pool.submit(dump_json, os.path.abspath(arguments.eco), os.path.join(work, "eco.json"), libraries,
                               os.path.join(work, "eco_json.log"))
         base_modules, eco_modules = base_job.result(), eco_job.result()
-    module_names = sorted(name for name in base_modules if STORE_MODULE.match(name))
-    if len(module_names) != 4 or sorted(eco_modules) != module_names:
-        fail(f"expected the four fail stores in both netlists, found {module_names} and {sorted(eco_modules)}")
+    store_names = sorted(name for name in base_modules if STORE_MODULE.match(name))
+    slave_names = sorted(name for name in base_modules if SLAVE_MODULE.match(name))
+    module_names = store_names + slave_names
+    if len(store_names) != 4 or len(slave_names) != 1 or sorted(eco_modules) != sorted(module_names):
+        fail(f"expected the four fail stores and the AXI slave in both netlists, found {sorted(base_modules)} "
+             f"and {sorted(eco_modules)}")
     print(f"eco_patch: netlists read in {time.time() - started:.0f} s")
 
-    # PATCH PER STORE
+    # PATCH PER MODULE
     # The four stores come from one RTL module, so each ECO store netlist serves every base store. Of the
     # patches that stay within the cell budget, the stores take those that add the fewest logic levels in
-    # all to the nets they replace, which lie on the insertion loop, and then the fewest cells.
+    # all to the nets they replace, which lie on the insertion loop, and then the fewest cells. The AXI
+    # slave has one patch, from its own ECO netlist, and its cells count against the same budget.
     eco_netlists = {name: Netlist(eco_modules[name], library) for name in module_names}
     trials = {}
     for module_name in module_names:
         started = time.time()
-        instance = ".".join(STORE_MODULE.match(module_name).groups())
+        instance = instance_of(module_name)
         base = Netlist(base_modules[module_name], library)
         trials[module_name] = []
-        for eco_name in module_names:
-            patch, store = patch_store(instance, base, eco_netlists[eco_name], library, arguments.seed)
+        for eco_name in (store_names if module_name in store_names else [module_name]):
+            if module_name in slave_names:
+                with open(arguments.base) as handle:
+                    base_lines = handle.readlines()
+                patch, store = patch_slave(instance, module_name, base, eco_netlists[eco_name], library, libraries,
+                                           os.path.abspath(arguments.eco), base_lines,
+                                           os.path.join(arguments.out, "slave"), arguments.seed)
+            else:
+                patch, store = patch_store(instance, base, eco_netlists[eco_name], library, arguments.seed)
             patch.eco_module = eco_name
             levels = patch.depth()
-            eco_instance = ".".join(STORE_MODULE.match(eco_name).groups())
+            eco_instance = instance_of(eco_name)
             print(f"eco_patch: {instance}: from {eco_instance}: {len(patch.cells)} cells, {levels} levels added")
             trials[module_name].append((levels, len(patch.cells), patch, store))
-        print(f"eco_patch: {instance}: four patches in {time.time() - started:.0f} s")
+        print(f"eco_patch: {instance}: {len(trials[module_name])} patches in {time.time() - started:.0f} s")
     choices = list(itertools.product(*[trials[name] for name in module_names]))
     fitting = [choice for choice in choices if sum(trial[1] for trial in choice) <= PATCH_CELL_BUDGET]
     if fitting:
@@ -862,7 +900,7 @@ def main():
 
     patches, report = {}, {}
     for module_name, (levels, _, patch, store) in zip(module_names, chosen):
-        instance = ".".join(STORE_MODULE.match(module_name).groups())
+        instance = instance_of(module_name)
         patches[module_name] = patch
         added = collections.Counter("register" if is_flop(cell[1]) else "inverter" if cell[3] == "inverter" else "logic"
                                     for cell in patch.cells)
@@ -899,7 +937,130 @@ def main():
                 status = 1
     if arguments.self_test:
         status |= self_test(arguments, libraries, library, lines, patches, module_names[0])
+        status |= self_test_slave(arguments, libraries, slave_names[0])
     sys.exit(status)
+
+
+def neighbourhood(vectors, width, lanes):
+    # For each given lane, one new lane per source bit with that bit flipped, so that the few vectors on
+    # which an output changes are surrounded by the vectors that differ from them in one input or state bit
+    keys = sorted(vectors)
+    columns = {key: 0 for key in keys}
+    count = 0
+    for lane in lanes:
+        for flipped in keys:
+            for key in keys:
+                bit = vectors[key] >> lane & 1
+                columns[key] |= (bit ^ (key == flipped)) << count
+            count += 1
+    return {key: vectors[key] | columns[key] << width for key in keys}, width + count
+
+
+def patch_slave(instance, module_name, base, eco, library, libraries, eco_path, base_lines, folder, seed_number):
+    # The REVISION constant sets bits of the read data where the base reads 0. The register's ECO next state
+    # is then its base next state ORed with a term that is 1 wherever they differ and 0 wherever the ECO
+    # next state is 0. The term is one base net, or the AND of two, each of either polarity: the candidates
+    # that the vectors allow are proved in turn, and the first proved one is the patch.
+    seed = f"{seed_number}/{instance}"
+    vectors, width = stimulus(eco, random.Random(seed), 4096, 16384, set())
+    first = StoreEco(instance, base, eco, vectors, width)
+    if len(first.changed) != 1 or next(iter(first.changed))[0] != "flop":
+        fail(f"{instance}: expected one changed register, found {sorted(first.changed)}")
+    key = next(iter(first.changed))
+    e_bit = first.eco_checked[key]
+    rng = random.Random(seed + "/neighbourhood")
+    found = None
+    # Three rounds, each around a sample of the differing vectors that the round before added, so that the
+    # vectors drift away from the first ones in the inputs that do not matter.
+    start = 0
+    for _ in range(NEIGHBOURHOOD_ROUNDS):
+        store = StoreEco(instance, base, eco, vectors, width)
+        differing = store.base_signal[store.base_checked[key]] ^ store.eco_signal[e_bit]
+        lanes = [lane for lane in range(start, width) if differing >> lane & 1]
+        found = len(lanes) if found is None else found
+        if not lanes:
+            break
+        start = width
+        vectors, width = neighbourhood(vectors, width, sorted(rng.sample(lanes, min(len(lanes), NEIGHBOURHOOD_LANES))))
+    store = StoreEco(instance, base, eco, vectors, width)
+    lanes = [None] * found
+    store.points, store.unfixed = [], []
+    mask = store.mask
+    b_bit = store.base_checked[key]
+    base_next, eco_next = store.base_signal[b_bit], store.eco_signal[e_bit]
+    if base_next & ~eco_next:
+        fail(f"{instance}: {key[1]} clears bits that the base sets, which an OR cannot patch")
+    term = eco_next & ~base_next
+    print(f"eco_patch: {instance}: {key[1]} differs on {bin(term).count('1')} of {width} vectors "
+          f"({len(lanes)} found at random, the rest around them)")
+
+    nets = sorted((bit for bit in store.base_signal if isinstance(bit, int) and bit != b_bit),
+                  key=lambda bit: (base.bit_level(bit), bit))
+    covering = []
+    for bit in nets:
+        for polarity in (0, 1):
+            value = store.base_signal[bit] ^ (mask if polarity else 0)
+            if not term & ~value:
+                covering.append((bin(value & ~eco_next).count("1"), base.bit_level(bit), bit, polarity, value))
+    covering.sort()
+    # Beam search over ANDs of up to four covering nets, keeping the combinations with the fewest vectors
+    # on which the AND is 1 while the ECO next state is 0; those with none are the candidate terms.
+    pool = covering[:600]
+    beam = [((), mask)]
+    candidates, seen = [], set()
+    for _ in range(MAX_TERM_NETS):
+        grown = []
+        for nets_taken, value in beam:
+            for excess, level, bit, polarity, net_value in pool:
+                if any(bit == taken[0] for taken in nets_taken):
+                    continue
+                combined = value & net_value
+                key_taken = tuple(sorted(nets_taken + ((bit, polarity),)))
+                if key_taken in seen:
+                    continue
+                seen.add(key_taken)
+                grown.append((bin(combined & ~eco_next).count("1"), len(key_taken), key_taken, combined))
+        grown.sort(key=lambda entry: (entry[0], entry[1]))
+        candidates += [entry[2] for entry in grown if entry[0] == 0]
+        if len(candidates) >= SLAVE_PROOF_TRIES:
+            break
+        beam = [(entry[2], entry[3]) for entry in grown[:BEAM_WIDTH] if entry[0] > 0]
+    print(f"eco_patch: {instance}: {len(covering)} nets cover the difference, {len(candidates)} candidate terms")
+
+    flop = key[1]
+    for number, term_nets in enumerate(candidates[:SLAVE_PROOF_TRIES]):
+        patch = Patch(store)
+        references = []
+        for bit, polarity in term_nets:
+            references.append(patch.invert(bit) if polarity else ("base", bit))
+        output = patch.new_net()
+        if len(references) == 1:
+            patch.add_cell(OR_GATE, {"A": ("base", b_bit), "B": references[0], "Y": output}, "revision")
+        elif len(references) == 2:
+            patch.add_cell(AND_OR_GATE, {"A1": references[0], "A2": references[1], "B": ("base", b_bit),
+                                         "Y": output}, "revision")
+        else:
+            conjunction = patch.new_net()
+            pins = {pin: reference for pin, reference in zip(("A", "B", "C", "D"), references)}
+            pins["Y"] = conjunction
+            patch.add_cell(AND_GATES[len(references)], pins, "revision")
+            patch.add_cell(OR_GATE, {"A": ("base", b_bit), "B": conjunction, "Y": output}, "revision")
+        patch.reconnect[(flop, "D")] = output
+        patch.sweep()
+        patch.levels = 1 + (len(references) > 2) + max(polarity for _, polarity in term_nets)
+        patch.check = {"vectors": width, "term_vectors": bin(term).count("1"), "candidate": number}
+        os.makedirs(folder, exist_ok=True)
+        netlist_path = os.path.join(folder, f"try_{number}.v")
+        with open(netlist_path, "w") as handle:
+            handle.writelines(patched_verilog(base_lines, {module_name: patch}))
+        _, result, seconds, counts, log = prove(libraries, eco_path, os.path.abspath(netlist_path), [module_name],
+                                                os.path.join(folder, f"proof_{number}"), 1)[0]
+        names = verilog_names(base.module)
+        described = " & ".join(("~" if polarity else "") + names[bit].strip() for bit, polarity in term_nets)
+        print(f"eco_patch: {instance}: term {number} ({described}): proof {result} in {seconds:.0f} s")
+        if result == "proven":
+            return patch, store
+    fail(f"{instance}: none of the first {SLAVE_PROOF_TRIES} candidate terms is proved")
 
 
 def write_patch_json(path, arguments, patches, report):
@@ -912,11 +1073,11 @@ def write_patch_json(path, arguments, patches, report):
             return names[value].strip() if kind == "base" else ("1'b" + value if kind == "const" else value)
 
         eco_names = verilog_names(patch.eco.module)
-        instance = ".".join(STORE_MODULE.match(module_name).groups())
+        instance = instance_of(module_name)
         stores[instance] = {
             "module": module_name,
             "eco_module": patch.eco_module,
-            "layout_prefix": "/".join(STORE_MODULE.match(module_name).groups()) + "/",
+            "layout_prefix": "/".join(module_parts(module_name)) + "/",
             "summary": report[module_name],
             "check": patch.check,
             "rectification_points": [
@@ -977,6 +1138,19 @@ def self_test(arguments, libraries, library, lines, patches, module_name):
                 patch.cells[position] = (name, master, pins, source)
     print("eco_patch: self-test found no swap that changes the store", file=sys.stderr)
     return 1
+
+
+def self_test_slave(arguments, libraries, module_name):
+    # The base AXI slave, without its patch, must fail the proof against the ECO netlist.
+    folder = os.path.join(arguments.out, "self_test", "slave")
+    _, result, seconds, counts, log = prove(libraries, os.path.abspath(arguments.eco), os.path.abspath(arguments.base),
+                                            [module_name], folder, 1)[0]
+    print(f"eco_patch: self-test, AXI slave without its patch: proof {result} in {seconds:.0f} s, $equiv cells "
+          f"(all, proven, unproven) {counts} ({log})")
+    if result == "proven":
+        print("eco_patch: self-test proof passed the unpatched AXI slave", file=sys.stderr)
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
