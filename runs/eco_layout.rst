@@ -277,6 +277,53 @@ subarray's count into a signal of its own first, which is the same logic, and th
 passes. The store proof and the ECO bench ran again on it. The layout and netlists of eco-1 came from the
 line as it was.
 
+REVISION in the netlist patch, and the ``rtl`` check
+---------------------------------------------------
+
+``scripts/eco_patch.py`` now patches the AXI slave as well. The ECO changes one of its registers,
+``axi_rdata[0]``, whose ECO next state is its base next state with ones added where a REVISION read
+is taken. The script draws 20,480 random vectors and the neighbourhoods of those on which the two next
+states differ (every source bit flipped in turn, three rounds), looks for ANDs of up to four base nets
+that are 1 wherever the states differ and 0 wherever the ECO next state is 0, and proves the candidates
+in turn against the ECO-synthesized slave. The first, three nets of the base netlist, was proved (242 of
+242 equivalence cells), so the patch is one AND3 and one OR2 ahead of the register's D pin::
+
+    eco_patch: u_axi_slave: axi_rdata[0]$_SDFFCE_PP0P_ differs on 79626 of 113030 vectors (1 found at random, the rest around them)
+    eco_patch: u_axi_slave: term 0 (_0287_ & _0460_ & _0588_): proof proven in 22 s
+    eco_patch: in all 278 cells added, 103 removed, 37 pins reconnected
+
+The stores' patches are those of eco-1. The self-test proves the unpatched slave against the ECO
+netlist, which must fail (241 of 242 proven). The layout stage places cells of a module without new
+flops at the mean of the base pins they read, and hangs no clock leaf for them.
+
+The ``rtl`` misses of eco-1 were read with four probe runs of single checks (``--only``, each in its own
+folder, from the ECO's source copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Database
+     - Result
+   * - ``equiv`` against the ECO-synthesized netlist
+     - eco-1 ``6_final.odb``
+     - 1 of 13,949 registers differs, ``u_axi_slave.axi_rdata[0]``; every fail store register proved
+   * - ``rtl``
+     - eco-1 ``6_final.odb``, with the Icarus rewrite of the ECO RTL
+     - as in eco-1: 904 registers, the 158 analyzer registers without a partner, 931 undecided
+   * - ``rtl``
+     - the ECO-synthesized netlist (``1_synth.odb`` of the ECO synthesis)
+     - pass, 6 of 6; one register (``row_count[1]`` of domain 1's store) rests on 20,000 random cycles
+   * - ``rtl`` and ``equiv``
+     - the placed database of the new patch on route-4 (``6_1_eco_grt.odb``, code of commit 45bf8b5)
+     - both pass, 6 of 6 items each, with nothing left to random cycles
+
+So the layout carried no difference but the REVISION bit. With that one register differing, the
+check's pairing of the analyzer's registers and its proof of the stores did not close, and its random
+cycles then started the unpaired registers apart; with the bit patched, every register is proved. The
+placed database of the new patch read as eco-1 did: 278 cells added (16 flops), 0 moved, -85.1 ps before
+sizing and -5.3 ps after it on placement parasitics.
+
 What failed or is open
 ----------------------
 
