@@ -324,10 +324,50 @@ cycles then started the unpaired registers apart; with the bit patched, every re
 placed database of the new patch read as eco-1 did: 278 cells added (16 flops), 0 moved, -85.1 ps before
 sizing and -5.3 ps after it on placement parasitics.
 
+Run eco-2: the ECO half of a ``make signoff``
+-------------------------------------------------
+
+Run eco-2 is the ECO half of ``make signoff`` in a clean checkout that had built route-4 from an empty
+build folder at commit 2ea1bbd and was then brought to commit 45bf8b5. No base input changed between
+the two commits, so make redid only the base GDS merge, the base sign-off run passed again with the same
+figures (29 passed), and the ECO was built from route-4's ``6_final.odb``. Read from its logs while it ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - netlist patch and proofs
+     - 278 cells; every proof proven; both self-tests (unpatched store, unpatched slave) fail as they must
+   * - store proof on the patched store and reference
+     - pass, 113 s
+   * - placement
+     - 278 cells added (16 flops), 0 moved, 103 removed; 616 touched nets; -85.1 ps before sizing, -5.3 ps
+       after 38 new cells were resized and 94 base cells swapped to their SLVT twins
+   * - detailed route
+     - 42 iterations, 84 min 4 s, 34.5 GB peak; violations 45,736, 6,503, 4,233, 213, 5, then 1 from
+       iteration 5 to 41, then 0; 52,621 nets that the patch did not touch re-wired along their guides, none
+       lost
+   * - finishing stage
+     - -19.1 ps (97 endpoints, TNS -404.6 ps) on the flow's extraction, +0.9 ps after 18 SLVT swaps; hold
+       +4.3 ps (flow figures)
+   * - sign-off run (``--record``, 8 jobs)
+     - ended in an error: the ``routing`` check's OpenROAD session was killed for memory (exit -9), because
+       two more sign-off runs and the hand-off ran beside it. The checks that had ended passed: ``frozen``
+       (11 of 11), ``slack`` (36 of 36), ``equiv``, ``gatesim`` (22 of 22), ``drc``, ``lvs``, ``bench``,
+       ``coverage``, ``clocks`` and ``ir``. The project's own checks after it did not run.
+
+The one violation that held for 37 iterations was an M4 spacing between a global-row data net of domain 0
+(``row_data[110]``) and the edge of domain 0's subarray-2 SRAM, at (90.865, 28.512) um: the spot where
+route-4's base route held its last violation for about 28 iterations. The machine was replaced before the
+sign-off run could be repeated, and its build folder with it, so eco-2 keeps no report and its figures
+are those read above. It is not a sign-off.
+
 What failed or is open
 ----------------------
 
-- The ECO revision is not signed off: ``gatesim`` and ``rtl`` fail as above. The REVISION constant needs a
-  patch of the AXI slave's read data in the netlist and a new layout run.
+- The ECO revision is not signed off. Eco-1 failed ``gatesim`` and ``rtl`` on the REVISION bit, which
+  the present patch covers; eco-2, with that patch, passed every check that ended but lost its
+  ``routing`` check to memory, and its build was lost before a rerun.
 - The levels count is a proxy for the loop's timing. It chose well here, but it reads the synthesized
   netlists' levels, not the placed delays.

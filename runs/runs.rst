@@ -200,3 +200,14 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - 94,004 (276 added, 0 moved)
      - 13,399 / 56.3%
      - eco_layout.rst
+   * - eco-2
+     - ECO patch of commit 45bf8b5 on route-4's database, in a clean checkout (``make signoff``)
+     - GDS of ``bira_tile_eco``; sign-off run ended in an error (``routing`` killed for memory), every
+       other check that ended passed
+     - +0.9 / 0 after the finishing stage (flow figure); sign-off's ``slack`` passed, figures not kept
+     - +4.3 (flow figure)
+     - 0 after incremental global routing
+     - 0 router violations after 42 iterations; sign-off deck: ``drc`` passed
+     - 278 added, 0 moved, 103 removed
+     - not kept
+     - eco_layout.rst
