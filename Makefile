@@ -227,8 +227,22 @@ eco-synth: eco-src
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(ECO_SOURCE)/flow/config.mk \
 	  WORK_HOME=$(CURDIR)/$(ECO_SYNTH) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' synth
 
+# The patch and its proofs are redone when the content of either netlist or of the script changes. A
+# stamp of their checksums is written only after a run that passed, so a failed or stopped run is redone.
+# The layout stage follows patch.json by date, so an unchanged patch leaves the placed ECO as it is.
+ECO_PATCH_STAMP := build/eco_patch/inputs.sha256
+
 eco-patch: eco-synth synth
-	python3 scripts/eco_patch.py --base $(RESULTS)/1_2_yosys.v --eco $(ECO_NETLIST) --out build/eco_patch --self-test
+	@sums=$$(sha256sum $(RESULTS)/1_2_yosys.v $(ECO_NETLIST) scripts/eco_patch.py) || exit 1; \
+	  if [ -s build/eco_patch/patch.json ] && [ -s $(ECO_PATCH_STAMP) ] && [ "$$sums" = "$$(cat $(ECO_PATCH_STAMP))" ]; then \
+	    echo "eco-patch: both netlists and the script are unchanged since the patch and its proofs passed"; \
+	    echo "eco-patch: kept build/eco_patch/patch.json ($(ECO_PATCH_STAMP))"; \
+	  else \
+	    rm -f $(ECO_PATCH_STAMP); \
+	    echo "python3 scripts/eco_patch.py --base $(RESULTS)/1_2_yosys.v --eco $(ECO_NETLIST) --out build/eco_patch --self-test"; \
+	    python3 scripts/eco_patch.py --base $(RESULTS)/1_2_yosys.v --eco $(ECO_NETLIST) --out build/eco_patch --self-test \
+	      && echo "$$sums" > $(ECO_PATCH_STAMP); \
+	  fi
 
 # ECO LAYOUT
 # The functional ECO on the base routed database, as the flow variant eco of its own build folder. The

@@ -25,16 +25,19 @@ revision's detailed route could use the machine's memory alone. Route-4 keeps th
 must-repair column counts, which the ECO reads, in the layout, on the fixed outline of route-3, and gives
 each SRAM clock pin a leaf buffer of its own. Run record: `runs/route_4.rst`.
 
-The ECO revision `bira_tile_eco` is built but not signed off. Its layout stage ran on route-4's
-database at commit 4d56d61: 276 cells added, 0 moved (goal at most 300), placed beside the stores, sized,
-with base cells on failing paths swapped to SLVT twins, and every signal wire rebuilt by the detailed
-router. Its whole sign-off run ends SIGNOFF FAIL with 26 checks passed: setup +2.6 ps at SS, hold +1.8
-ps at FF, frozen 11 of 11, DRC and LVS pass. `gatesim` fails on the REVISION register, which reads
-0x0001_0000 where the patched RTL gives 0x0001_0001, because the netlist patch covers only the fail
-stores. `rtl` reports 904 registers: the REVISION bit differs, and the domains' 903 `store_entry`
-registers find no partner in the RTL, which leaves the fail store registers undecided. That second part
-is not diagnosed yet. Both stand in `signoff/pending`. Run record: `runs/eco_layout.rst`. Release 1.0 is
-not made.
+The ECO revision `bira_tile_eco` is not signed off. Its first run, eco-1 (patch of commit 02e0fe1),
+ended SIGNOFF FAIL on `gatesim` and `rtl`, because the netlist patch left the REVISION register at
+0x0001_0000; four probe runs traced the `rtl` misses to that one bit. The patch of commit 45bf8b5 also
+covers the AXI slave's read data (278 cells, every proof proven). Its run eco-2, the ECO half of a `make
+signoff` on route-4's database at commit 45bf8b5, added 278 cells and moved none, routed to 0 violations
+and passed every sign-off check that ended, but the `routing` check was killed for memory beside other
+runs, so the run ended in an error. The machine was replaced before that run was repeated, and its
+build folder went with it. Run record: `runs/eco_layout.rst`.
+
+Release 1.0 is not made: no single `make signoff` has yet passed both revisions. On the replacement
+machine the flow runs about 1.6 to 2.5 times slower than on the one that built route-4 (run route-4b
+below), so a `make signoff` from an empty build folder takes longer than one working session and must
+be resumed from its build folder, whose finished stages make keeps.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit message.
@@ -61,11 +64,11 @@ a review finding or a failing test, named in its commit message.
 
 | target (specification), ECO revision | measured `bira_tile_eco` | run |
 |---|---|---|
-| sign-off | SIGNOFF FAIL: 26 passed, `gatesim` and `rtl` failed (listed in `signoff/pending`) | eco-1 |
-| at most 300 cells added or moved | 276 added, 0 moved (108 resized to their SLVT twins, 103 removed) | eco-1 |
-| setup / hold, `func` | setup +2.6 / +253.3 / +348.8 ps at SS / TT / FF; hold +15.7 / +7.6 / +1.8 ps | eco-1 |
-| clocks, slew, DRC, LVS, IR drop | clock-pin slew 53.2 ps at TT; data slew worst 309.3 ps at SS; DRC 0; LVS pass; IR drop 1.60% | eco-1 |
-| scan | 16 of 16 chains, 13,932 scan flops (`make eco-scan-shift`) | eco-1 |
+| sign-off | eco-2: ended in an error, `routing` killed for memory; `frozen`, `slack`, `equiv`, `gatesim`, `drc`, `lvs`, `bench`, `coverage`, `clocks` and `ir` passed; own checks not run. eco-1: SIGNOFF FAIL, 26 passed, `gatesim` and `rtl` failed on the REVISION bit | eco-2, eco-1 |
+| at most 300 cells added or moved | 278 added (16 flops), 0 moved, 103 removed | eco-2 |
+| setup / hold, `func` | eco-2: +0.9 ps setup and +4.3 ps hold after the finishing stage (flow figures; sign-off's `slack` passed, its figures not kept). eco-1 (sign-off): setup +2.6 / +253.3 / +348.8 ps at SS / TT / FF; hold +15.7 / +7.6 / +1.8 ps | eco-2, eco-1 |
+| clocks, slew, DRC, LVS, IR drop | eco-1: clock-pin slew 53.2 ps at TT; data slew worst 309.3 ps at SS; DRC 0; LVS pass; IR drop 1.60% | eco-1 |
+| scan | eco-1: 16 of 16 chains, 13,932 scan flops (`make eco-scan-shift`) | eco-1 |
 
 Stage runtimes (route-4, from the flow's logs): synthesis 4.5 min, floorplan 1.2 min, placement 8.1
 min, clock trees 5.0 min (8 threads); global routing 17.6 min, detailed routing 76.7 min (35.6 GB),
@@ -98,7 +101,8 @@ integration notes), `make eco-src` (the ECO revision's sources, patched from `ec
 `build/eco/src`), `make eco-prove` (the store proof on the patched store and reference),
 `make eco-synth` (the ECO revision's netlist), `make eco-patch` (the gate-level patch of
 `scripts/eco_patch.py` from the base and ECO netlists, its proof, and the proof's failure on a planted
-fault; about 15 minutes), and
+fault; about 15 minutes on the machine that built route-4 and 45 on the present one, redone only when the
+content of either netlist or of the script changes, as a checksum stamp tells), and
 `python3 model/generate_cases.py` to regenerate the test cases.
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD with
