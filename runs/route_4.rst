@@ -175,6 +175,55 @@ stopped at that point, and the ECO revision was built from the later flow (``run
      - 0 / pass
      - 0 / pass
 
+Rebuild at commit 45bf8b5 (run route-4b)
+----------------------------------------
+
+Route-4 was rebuilt by ``make signoff`` in a clean checkout of commit 45bf8b5 with an empty build folder,
+on a replacement machine of the same kind (15 cores at 2.0 GHz, 47 GB). No base input differs between
+2ea1bbd and 45bf8b5. The rebuild gave route-4's figures wherever they were read: +24.9 / +10.0 ps at
+global route, 0 overflow, 34 detailed-route iterations down to 0 violations (44,145, 8,382, 6,599, 230,
+4, then 1 from the 6th to the 33rd), +18.0 ps in the flow's last report, and 93,831 cells. Its sign-off
+run (``--record``) gave SIGNOFF PASS at ``bira_tile``, 29 passed, and wrote the same 15 figures to
+``runs/signoff.csv`` as route-4, so the file did not change. The project's own checks passed on its
+``6_final.odb``: scan shift 16 of 16 chains with 13,916 scan flops (the cut chain failed as it must),
+SLVT 19.01%, starting utilization 50.12% (both self-tests failed as they must), and the four-state run
+(the broken slave failed as it must). The make was stopped once the ECO half began, because the ECO's
+detailed route could not end within the hours left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (threads)
+     - route-4
+     - route-4b
+   * - synthesis (8)
+     - 4 min 33 s
+     - 8 min 32 s
+   * - floorplan (8)
+     - 1 min 9 s
+     - 2 min 13 s
+   * - placement (8)
+     - 8 min 5 s
+     - 18 min 7 s
+   * - clock trees (8)
+     - 5 min 1 s
+     - 9 min 6 s
+   * - global routing (12)
+     - 17 min 33 s
+     - 27 min 1 s
+   * - detailed routing (12)
+     - 76 min 40 s
+     - 157 min 23 s (35.8 GB)
+   * - finishing and GDS (12)
+     - 9 min 35 s
+     - 10 min 45 s (fill, threshold-voltage ECO, report, GDS merge)
+   * - sign-off run (8 jobs)
+     - about 31 min
+     - 42 min, beside a ``--release`` run on 4 jobs
+
+From the empty folder to the GDS the make took 3 h 54 min, against about 2 h 30 min for route-4
+without its hold. The replacement machine is about twice as slow in placement and detailed routing.
+
 What is left
 ------------
 

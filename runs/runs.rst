@@ -180,6 +180,17 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - 93,831
      - 13,376 / 56.2%
      - route_4.rst
+   * - route-4b
+     - d1a353a, flow of 45bf8b5 (base inputs as 2ea1bbd); ``make signoff`` from a clean checkout on the
+       replacement machine, stopped when its ECO half began
+     - GDS; whole sign-off run, SIGNOFF PASS, same recorded figures as route-4
+     - +18.0 / 0 at SS (sign-off)
+     - +2.5 at FF (sign-off)
+     - 0 after global routing
+     - 0 router violations after 34 iterations; sign-off deck 0
+     - 93,831
+     - 13,376 / 56.2%
+     - route_4.rst
    * - eco-trial-A to E
      - ECO patches on route-3 (A, B) and on route-4-start's global route (C to E)
      - ECO placement and global routing
