@@ -23,7 +23,10 @@ commit 2ea1bbd (build folder empty): SIGNOFF PASS at `bira_tile`, 29 checks pass
 The make was held for 97 minutes between the finishing stage and the sign-off run, so that the ECO
 revision's detailed route could use the machine's memory alone. Route-4 keeps the fail stores'
 must-repair column counts, which the ECO reads, in the layout, on the fixed outline of route-3, and gives
-each SRAM clock pin a leaf buffer of its own. Run record: `runs/route_4.rst`.
+each SRAM clock pin a leaf buffer of its own. Run record: `runs/route_4.rst`. Run route-4b rebuilt it by
+`make signoff` in a clean checkout of commit 45bf8b5, from an empty build folder on the replacement
+machine: the same router history, SIGNOFF PASS with 29 passed and the same 15 recorded figures, and the
+own checks passing; that make was stopped when its ECO half began.
 
 The ECO revision `bira_tile_eco` is not signed off. Its first run, eco-1 (patch of commit 02e0fe1),
 ended SIGNOFF FAIL on `gatesim` and `rtl`, because the netlist patch left the REVISION register at
@@ -34,10 +37,12 @@ and passed every sign-off check that ended, but the `routing` check was killed f
 runs, so the run ended in an error. The machine was replaced before that run was repeated, and its
 build folder went with it. Run record: `runs/eco_layout.rst`.
 
-Release 1.0 is not made: no single `make signoff` has yet passed both revisions. On the replacement
-machine the flow runs about 1.6 to 2.5 times slower than on the one that built route-4 (run route-4b
-below), so a `make signoff` from an empty build folder takes longer than one working session and must
-be resumed from its build folder, whose finished stages make keeps.
+Release 1.0 is not made: no single `make signoff` has yet passed both revisions. The replacement machine
+runs the flow about twice as slowly as the one that built route-4 (run route-4b: 3 h 54 min from an
+empty folder to the base GDS, 157 min of it detailed routing, and 42 min for the sign-off run), so the
+whole `make signoff` of both revisions needs about 9 to 10 hours there. Make keeps each finished
+stage in the build folder, and the ECO patch is redone only when its inputs change, so the make can be
+resumed from where it stopped; the run that resumes it also repeats the base sign-off run.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit message.
@@ -72,7 +77,8 @@ a review finding or a failing test, named in its commit message.
 
 Stage runtimes (route-4, from the flow's logs): synthesis 4.5 min, floorplan 1.2 min, placement 8.1
 min, clock trees 5.0 min (8 threads); global routing 17.6 min, detailed routing 76.7 min (35.6 GB),
-finishing with the ECO 9.6 min (12 threads); the whole sign-off run about 31 min on 8 jobs; `make signoff` in all 4 h 7 min with the 97-minute hold, about 2 h 30 min without it. Figures from
+finishing with the ECO 9.6 min (12 threads); the whole sign-off run about 31 min on 8 jobs; `make signoff` in all 4 h 7 min with the 97-minute hold, about 2 h 30 min without it. On the replacement machine (route-4b) each stage took 1.1 to 2.2 times as
+long, detailed routing 157.4 min (35.8 GB), and the base half of `make signoff` 4 h 43 min. Figures from
 sign-off rest on the typical-only fakeram Liberty for every path that touches a macro.
 
 ## Building and testing
@@ -149,11 +155,14 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 - The worst data slew is 315.5 ps at SS (route-4), 4.5 ps under the limit, on a repair register input.
 - Each SRAM clock pin has a leaf buffer of its own since route-4. The slowest clock pins (53.2 ps at TT)
   are global-row registers of domain 0, spread over the four subarrays of the domain.
-- `make signoff` now builds and judges both revisions. Route-4's run of it (commit 2ea1bbd) was held for
-  97 minutes between the finishing stage and the sign-off run, and its ECO half, which at that commit
-  still held the first ECO patch, was stopped; the ECO revision was built by hand from the later flow. One
-  `make signoff` that builds and signs off both revisions from a clean checkout has not been run. It
-  should take about 4 h 30 min on this machine and is not part of CI, whose flow ends at placement.
+- `make signoff` builds and judges both revisions, but no run of it has passed both. Route-4's run
+  (commit 2ea1bbd) was held for 97 minutes and its ECO half, with the first ECO patch, was stopped.
+  Eco-2's (commit 45bf8b5) ended with the ECO sign-off run's `routing` check killed for memory, because
+  other runs shared the machine. Route-4b's (commit 45bf8b5, replacement machine) passed its base half
+  and was stopped when the ECO half began. On the replacement machine the whole target needs about 9
+  to 10 hours; it is not part of CI, whose flow ends at placement. A sign-off run takes about 9 GB in
+  its own process and up to about 10 GB more in its OpenROAD sessions, so three runs, or one beside a
+  detailed route (36 GB), overfill the machine's 47 GB; two ran side by side in route-4b.
 - The ECO's detailed route rebuilds every signal wire along the kept guides, because six tries that
   routed only the touched nets each stopped on a pin of an untouched net without an access point
   (DRT-1231, `runs/eco_layout.rst`). The clock wires stay. `flow/eco_incremental_trial.tcl` is the
