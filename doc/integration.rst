@@ -133,7 +133,7 @@ The logs of every session are kept in ``build/handoff/REVISION/logs/``.
 Revisions
 ---------
 
-Both revisions ship, each with its routed database, GDS and the views above, and each with a sign-off record. The base revision is signed off (run route-4). The ECO revision's views are built and read back, but the revision is not signed off yet, and its netlist and layout still read REVISION 0x0001_0000 (runs/eco_layout.rst).
+Both revisions ship, each with its routed database, GDS and the views above, and each with a sign-off record. The base revision is signed off (run route-4, rebuilt unchanged as run route-4b), and its views were built and read back on route-4. The ECO revision is not signed off. Its views were built and read back on its first layout, eco-1, whose netlist still read REVISION 0x0001_0000; the present netlist patch reads 0x0001_0001 (run eco-2), and its views are to be written from the ECO database that passes sign-off (runs/eco_layout.rst).
 
 .. list-table::
    :header-rows: 1
