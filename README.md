@@ -26,7 +26,13 @@ must-repair column counts, which the ECO reads, in the layout, on the fixed outl
 each SRAM clock pin a leaf buffer of its own. Run record: `runs/route_4.rst`. Run route-4b rebuilt it by
 `make signoff` in a clean checkout of commit 45bf8b5, from an empty build folder on the replacement
 machine: the same router history, SIGNOFF PASS with 29 passed and the same 15 recorded figures, and the
-own checks passing; that make was stopped when its ECO half began.
+own checks passing; that make was stopped when its ECO half began. On route-4b's database at commit
+45bf8b5, `signoff run signoff/bira_tile.toml --release` gives SIGNOFF PASS with 30 passed (its record
+check compares 17 of 17 figures with `runs/signoff.csv` and passes; the probe bench does not count at a
+release, so the mutant draw stands at 29 of 30 there, 96.7%, and 20 of 20 control mutants). `make handoff` wrote and read back every view of route-4b:
+clock-to-output of `rtr_rdata[0]` 359.8 / 274.8 / 227.7 ps and of `axi_rdata[0]` 438.4 / 311.5 / 240.6
+ps at SS / TT / FF, and the `func` SDC on the written netlist and SPEF +18.0 ps setup and +15.9 ps hold at
+SS, as on route-4.
 
 The ECO revision `bira_tile_eco` is not signed off. Its first run, eco-1 (patch of commit 02e0fe1),
 ended SIGNOFF FAIL on `gatesim` and `rtl`, because the netlist patch left the REVISION register at
