@@ -221,6 +221,11 @@ detailed route could not end within the hours left.
      - about 31 min
      - 42 min, beside a ``--release`` run on 4 jobs
 
+On the same database, ``signoff run signoff/bira_tile.toml -j 4 --release`` (started beside the make's
+sign-off run, 80 min) gave SIGNOFF PASS with 30 passed, its record check 17 of 17, and ``make handoff``
+wrote and read back every view with route-4's figures (clock-to-output of ``rtr_rdata[0]`` 359.8 ps at
+SS, the ``func`` SDC +18.0 ps setup and +15.9 ps hold at SS, 93,848 instances in the netlist).
+
 From the empty folder to the GDS the make took 3 h 54 min, against about 2 h 30 min for route-4
 without its hold. The replacement machine is about twice as slow in placement and detailed routing.
 
