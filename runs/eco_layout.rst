@@ -363,6 +363,18 @@ route-4's base route held its last violation for about 28 iterations. The machin
 sign-off run could be repeated, and its build folder with it, so eco-2 keeps no report and its figures
 are those read above. It is not a sign-off.
 
+ECO on route-4b, placed only
+----------------------------
+
+On route-4b's database the ECO ran up to global routing. The patch (278 cells, every proof proven, both
+self-tests failing as they must, 45 min beside the base detailed route) and the store proof (pass, 145 s)
+ran at commit 45bf8b5 and gave eco-2's results. At commit 183140b the ECO synthesis ran again and gave a
+netlist with the same checksum, so ``make eco-patch`` kept the patch, and the layout stage's own target
+placed it. The placement read as eco-2's:
+278 cells added (16 flops), 0 moved, 103 removed, 616 touched nets, largest legalization step 3.70 um,
+-85.1 ps before sizing and -5.3 ps after 38 new cells were resized and 94 base cells swapped to SLVT; the
+stage took 4 min. Its detailed route, about three hours on the replacement machine, was not started.
+
 What failed or is open
 ----------------------
 

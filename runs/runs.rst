@@ -222,3 +222,13 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - 278 added, 0 moved, 103 removed
      - not kept
      - eco_layout.rst
+   * - eco-3-place
+     - ECO patch of commit 45bf8b5 (kept at 183140b) on route-4b's database
+     - ECO placement and incremental global routing; detailed route not started
+     - -5.3 after sizing, on placement parasitics
+     - not read
+     - not read
+     - not run
+     - 278 added, 0 moved, 103 removed
+     - not read
+     - eco_layout.rst
