@@ -41,7 +41,9 @@ covers the AXI slave's read data (278 cells, every proof proven). Its run eco-2,
 signoff` on route-4's database at commit 45bf8b5, added 278 cells and moved none, routed to 0 violations
 and passed every sign-off check that ended, but the `routing` check was killed for memory beside other
 runs, so the run ended in an error. The machine was replaced before that run was repeated, and its
-build folder went with it. Run record: `runs/eco_layout.rst`.
+build folder went with it. On route-4b's database the ECO patch and placement were made again with
+eco-2's figures (run eco-3-place); its detailed route, about three hours on the replacement machine, was
+not started. Run record: `runs/eco_layout.rst`.
 
 Release 1.0 is not made: no single `make signoff` has yet passed both revisions. The replacement machine
 runs the flow about twice as slowly as the one that built route-4 (run route-4b: 3 h 54 min from an
