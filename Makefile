@@ -102,13 +102,12 @@ scan-shift:
 
 # SIGN-OFF
 # Both revisions from a clean checkout to GDS, each with the whole sign-off run and the project's own checks.
-# The ECO revision is built and judged even when the base fails, and either failure fails the target.
+# scripts/signoff_all.sh runs the stages that do not depend on each other side by side, and records each
+# step's wall time and the machine's memory in build/logs. The ECO revision is built and judged even when
+# the base sign-off fails, and either failure fails the target.
 .PHONY: signoff base-signoff
-signoff: final power-sources
-	status=0; \
-	  $(MAKE) --no-print-directory base-signoff || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; \
-	  exit $$status
+signoff:
+	MAKE='$(MAKE)' scripts/signoff_all.sh
 
 base-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) --record
@@ -247,9 +246,12 @@ eco-patch: eco-synth synth
 # ECO LAYOUT
 # The functional ECO on the base routed database, as the flow variant eco of its own build folder. The
 # first session applies the patch, places and legalizes the new cells, hangs the new flops on the store's
-# clock leaves, stitches them into the chains and routes globally; the second routes in detail. The
-# finishing steps of the flow then write the revision's final database, netlist and GDS.
-# Detailed routing rebuilds every signal wire, as the base route does, so it gets the base route's threads.
+# clock leaves, stitches them into the chains, routes the touched nets globally and then swaps base cells
+# on failing paths to their SLVT twins. flow/eco_route_rounds.sh routes in detail only the nets without a
+# wire; every other net keeps the base tile's wire, held as a fixed special net for the route
+# (ECO_ROUTE_HOLD), and a DRT-1231 stop takes up the named pin's net in a next round, at most
+# ECO_ROUTE_ROUNDS rounds. The finishing steps of the flow then write the revision's final database,
+# netlist and GDS. The route runs beside the base sign-off run in make signoff, so the two share the cores.
 ECO_BUILD := build/bira_tile_eco
 ECO_VARIANT := eco
 ECO_RESULTS := $(ECO_BUILD)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
@@ -257,6 +259,10 @@ ECO_LOGS := $(ECO_BUILD)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_BASE_ODB ?= $(RESULTS)/6_final.odb
 ECO_PATCH ?= build/eco_patch/patch.json
 ECO_THREADS := $(ROUTE_THREADS)
+ECO_ROUTE_THREADS := 12
+ECO_ROUTE_HOLD := 1
+ECO_ROUTE_ROUNDS := 4
+ECO_CELL_HALO := 0.1
 ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(ECO_BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
 	DONT_USE_CELLS='$(DONT_USE)'
@@ -270,10 +276,11 @@ $(ECO_RESULTS)/6_1_eco_grt.odb: $(ECO_BASE_ODB) $(ECO_PATCH) flow/eco_functional
 	  ECO_RESULTS=$(ECO_RESULTS) ECO_CELL_LIMIT=300 \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_1_eco_place
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_1_eco_grt.odb flow/eco_functional_route.tcl
-	ECO_RESULTS=$(ECO_RESULTS) \
-	  openroad -no_init -exit -threads $(ECO_THREADS) flow/eco_functional_route.tcl 2>&1 \
-	  | tee $(ECO_LOGS)/6_1_eco_route.log
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_1_eco_grt.odb flow/eco_functional_route.tcl flow/eco_route_rounds.sh \
+	  flow/eco_pin_net.tcl flow/eco_hold_nets.tcl
+	ECO_RESULTS=$(ECO_RESULTS) ECO_LOGS=$(ECO_LOGS) ECO_THREADS=$(ECO_ROUTE_THREADS) \
+	  ECO_ROUTE_HOLD=$(ECO_ROUTE_HOLD) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_CELL_HALO=$(ECO_CELL_HALO) \
+	  flow/eco_route_rounds.sh
 	cp $(dir $(ECO_BASE_ODB))5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
 # The revision is finished as the base is: the same threshold-voltage ECO on the routed database, the
@@ -295,16 +302,23 @@ eco-scan-shift:
 
 # ECO REVISION SIGN-OFF
 # The configuration runs from the ECO's source copy. Its runs/signoff.csv starts as the repository's, and
-# the figures it records come back. Scan shift, SLVT, utilization and four-state follow on the revision.
-.PHONY: eco-signoff
+# the figures it records come back. Scan shift, SLVT, utilization and four-state follow on the revision
+# (eco-checks); make signoff runs them beside the sign-off run.
+.PHONY: eco-signoff eco-signoff-run eco-checks
 eco-signoff:
 	$(MAKE) --no-print-directory eco-patch
 	$(MAKE) --no-print-directory eco-prove
 	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-signoff-run
+	$(MAKE) --no-print-directory eco-checks
+
+eco-signoff-run:
 	mkdir -p $(ECO_SOURCE)/runs
 	cp runs/signoff.csv $(ECO_SOURCE)/runs/signoff.csv
 	cd $(ECO_SOURCE) && signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out ../../signoff/$(DESIGN)_eco --record
 	cp $(ECO_SOURCE)/runs/signoff.csv runs/signoff.csv
+
+eco-checks:
 	$(MAKE) --no-print-directory eco-scan-shift
 	$(MAKE) --no-print-directory check-targets TARGET_ODB=$(ECO_RESULTS)/6_final.odb
 	FOURSTATE_DIR=$(CURDIR)/build/eco/fourstate $(ECO_SOURCE)/scripts/fourstate.sh

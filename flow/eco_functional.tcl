@@ -765,6 +765,8 @@ dict for {chain names} $chains {
   }
 }
 
+set enable_groups [dict create]
+set flop_enable [dict create]
 foreach flop $new_flops {
   set leaf [dict get $flop_leaf $flop]
   set place [$flop getLocation]
@@ -802,7 +804,13 @@ foreach flop $new_flops {
     set output [odb::dbNet_create $block "[$flop getName]_scan"]
     [$flop findITerm QN] connect $output
   }
-  set enable [[$second findITerm SE] getNet]
+  # A new flop's own enable is joined below, so a link that ends on one takes the enable it stands for.
+  if { [dict exists $flop_enable [$second getName]] } {
+    set enable [dict get $flop_enable [$second getName]]
+  } else {
+    set enable [[$second findITerm SE] getNet]
+  }
+  dict set flop_enable [$flop getName] $enable
   set root $enable
   while { [llength [$root getBTerms]] == 0 && [driver_of $root] ne ""
           && [regexp {^BUF} [[[[driver_of $root] getInst] getMaster] getName]] } {
@@ -812,16 +820,87 @@ foreach flop $new_flops {
     error "eco: the scan enable of [$second getName] does not come from scan_en"
   }
   [$flop findITerm SI] connect $scan_net
-  [$flop findITerm SE] connect $enable
   [$second findITerm SI] disconnect
   [$second findITerm SI] connect $output
-  foreach net [list $scan_net $output $enable] {
+  foreach net [list $scan_net $output] {
     touch $net
   }
+  regexp {^(.*/)[^/]*$} [$flop getName] -> group
+  dict lappend enable_groups $group [list $flop $enable]
   dict set chains $chain [linsert $names [expr { $index + 1 }] [$flop getName]]
   dict set stages [$flop getName] [list $place $leaf]
   puts [format "eco: %s in chain %d between stages %d and %d, %s" [$flop getName] $chain $index \
     [expr { $index + 1 }] [expr { $cost >= 1000 * $micron ? "across leaves" : "on its own leaf" }]]
+}
+
+# SCAN ENABLES
+# The scan-enable tree mixes buffers and flops on every level, and its leaf nets carry 15 to 50 pins. A new
+# flop on such a net would take that whole net's wire off for the detailed route. The new flops of each
+# store therefore share one new buffer, whose input joins the net of the enable tree that then needs the
+# shortest wire: among the leaf nets of the flops' chain neighbours and the nets above them up to scan_en,
+# the one whose pins and the buffer span the smallest half-perimeter. Only that net is touched.
+proc half_perimeter { net point } {
+  set xs [list [lindex $point 0]]
+  set ys [list [lindex $point 1]]
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys] }]
+}
+
+set enable_buffer_master BUFx2_ASAP7_75t_L
+dict for {group members} $enable_groups {
+  set xs {}
+  set ys {}
+  set candidates [dict create]
+  foreach member $members {
+    lassign $member flop enable
+    lassign [$flop getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set net $enable
+    while { 1 } {
+      dict set candidates [$net getName] $net
+      if { [llength [$net getBTerms]] || [driver_of $net] eq ""
+           || ![regexp {^BUF} [[[[driver_of $net] getInst] getMaster] getName]] } {
+        break
+      }
+      set net [[[[driver_of $net] getInst] findITerm A] getNet]
+    }
+  }
+  set place [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+  set best ""
+  dict for {name net} $candidates {
+    set span [half_perimeter $net $place]
+    if { $best eq "" || $span < [lindex $best 0] } {
+      set best [list $span $net]
+    }
+  }
+  lassign $best span source
+  lassign [new_cell "${group}eco_scan_enable_buf" $enable_buffer_master] buffer
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  dict set targets $buffer $place
+  set branch [odb::dbNet_create $block "${group}eco_scan_enable"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $branch
+  foreach member $members {
+    [[lindex $member 0] findITerm SE] connect $branch
+  }
+  touch $source
+  touch $branch
+  puts [format "eco: %d new flops of %s take their scan enable from %s on %s (%d pins, %.1f um half-perimeter\
+    with the buffer), of %d nets of the enable tree" [llength $members] $group [$buffer getName] \
+    [$source getName] [expr { [llength [$source getITerms]] + [llength [$source getBTerms]] }] \
+    [expr { $span / double($micron) }] [dict size $candidates]]
 }
 
 file mkdir $results
@@ -870,36 +949,6 @@ foreach inst $held {
   $inst setDoNotTouch 0
 }
 
-# Base cells on the failing paths then take their SLVT twins, which have the same outline and pins, as the
-# finishing stage's own threshold-voltage ECO does, so that no base cell moves.
-set base_masters [dict create]
-foreach inst $held {
-  dict set base_masters [$inst getName] [[$inst getMaster] getName]
-}
-# Repair may still size a cell up on the way; such a cell keeps its size and takes only the new flavour.
-repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -skip_last_gasp
-set swapped 0
-set kept_size 0
-dict for {name master} $base_masters {
-  set inst [$block findInst $name]
-  set now [[$inst getMaster] getName]
-  if { $now eq $master } {
-    continue
-  }
-  regexp {^(.*)_ASAP7_75t_([LRS]+)$} $master -> old_base old_flavour
-  regexp {^(.*)_ASAP7_75t_([LRS]+)$} $now -> new_base new_flavour
-  if { $new_base ne $old_base } {
-    set twin [$db findMaster "${old_base}_ASAP7_75t_$new_flavour"]
-    if { $twin eq "NULL" || ![$inst swapMaster $twin] } {
-      error "eco: base cell $name changed from $master to $now and has no twin in its own size"
-    }
-    incr kept_size
-  }
-  if { [[$inst getMaster] getName] ne $master } {
-    incr swapped
-  }
-}
-puts "eco: $swapped base cells swapped to another threshold voltage ($kept_size of them kept at their size)"
 set resized 0
 set extra {}
 foreach inst [$block getInsts] {
@@ -982,6 +1031,12 @@ foreach name [dict keys $touched] {
   }
 }
 close $stream
+# The new cells, for the route: base wires that cross them are routed again with the touched nets.
+set stream [open $results/eco_cells.txt w]
+foreach inst $new_insts {
+  puts $stream [$inst getName]
+}
+close $stream
 set unrouted 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
@@ -1003,4 +1058,62 @@ foreach name [dict keys $touched] {
 if { $unguided } {
   error "eco: $unguided touched nets have no route guide after the global route"
 }
+
+# THRESHOLD-VOLTAGE SWAPS OF BASE CELLS
+# Between the incremental global route's start and end, the global router takes the wires off every net of
+# a cell whose master changes, so base cells are swapped only after its end, with the new cells held.
+proc unwired_nets { block } {
+  set count 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr count
+    }
+  }
+  return $count
+}
+set unwired_before [unwired_nets $block]
+foreach inst $new_insts {
+  $inst setDoNotTouch 1
+}
+# Base cells on the failing paths take their SLVT twins, which have the same outline and pins, as the
+# finishing stage's own threshold-voltage ECO does, so that no base cell moves.
+set base_masters [dict create]
+foreach inst $held {
+  dict set base_masters [$inst getName] [[$inst getMaster] getName]
+}
+# Repair may still size a cell up on the way; such a cell keeps its size and takes only the new flavour.
+repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -skip_last_gasp
+set swapped 0
+set kept_size 0
+dict for {name master} $base_masters {
+  set inst [$block findInst $name]
+  set now [[$inst getMaster] getName]
+  if { $now eq $master } {
+    continue
+  }
+  regexp {^(.*)_ASAP7_75t_([LRS]+)$} $master -> old_base old_flavour
+  regexp {^(.*)_ASAP7_75t_([LRS]+)$} $now -> new_base new_flavour
+  if { $new_base ne $old_base } {
+    set twin [$db findMaster "${old_base}_ASAP7_75t_$new_flavour"]
+    if { $twin eq "NULL" || ![$inst swapMaster $twin] } {
+      error "eco: base cell $name changed from $master to $now and has no twin in its own size"
+    }
+    incr kept_size
+  }
+  if { [[$inst getMaster] getName] ne $master } {
+    incr swapped
+  }
+}
+puts "eco: $swapped base cells swapped to another threshold voltage ($kept_size of them kept at their size)"
+foreach inst $new_insts {
+  $inst setDoNotTouch 0
+}
+set unwired_after [unwired_nets $block]
+if { $unwired_after != $unwired_before } {
+  error "eco: the swaps took the wires off [expr { $unwired_after - $unwired_before }] nets"
+}
+puts "eco: $unwired_after signal nets without a wire after the swaps, as before them"
+puts "eco: worst setup slack after the swaps, in ps"
+report_worst_slack -max -digits 1
+report_tns -digits 1
 write_db $results/6_1_eco_grt.odb

@@ -1,0 +1,121 @@
+Incremental detailed route of the functional ECO
+=================================================
+
+Until this record, the ECO's detailed route took every signal wire off the tile and routed it again
+(``runs/eco_layout.rst``): 91,419 nets unrouted, 52,540 nets that the patch did not touch came back with
+other wires, 157 minutes and 36 GB on the present machine (2.0 GHz, 15 cores, 47 GB). This record covers
+three attempts to route only what the ECO touches, each judged on the ECO's global-route database
+(``6_1_eco_grt.odb``) in a scratch folder, on 12 threads unless stated, with the route stage's own
+scripts (``flow/eco_route_rounds.sh``, ``flow/eco_functional_route.tcl``, ``flow/eco_hold_nets.tcl``).
+All attempts start from route-4b's ``6_final.odb`` (commit 45bf8b5's base, rebuilt at 2bd252c).
+
+The cause of the earlier stops
+------------------------------
+
+The six earlier tries (``runs/eco_layout.rst``) stopped on DRT-1231 at SI and SE pins of scan flops and
+called those nets untouched. They were not all untouched: the layout stage joins each new flop to the
+scan-enable net of its chain neighbour and splits a chain link, so those SE and SI nets are in the stage's
+``eco_nets.txt`` and lose their wires. On the route-4b patch the ten touched enable nets carry 16 to 48
+pins each. The router's source (``FlexDRWorker::initNets_initDR``) shows where such a pin can fail: in the
+incremental passes a net without a wire takes its pins from the route box by their preferred access points,
+but a segment that an earlier worker of the same pass left on the box's border adds the pins at its ends
+by their shapes (``initNets_segmentTerms``); a pin whose access points then all lie outside the box stops
+the router with DRT-1231. Large touched nets crossing many workers give many such chances. The stage
+therefore got three changes, in attempt 2 and after:
+
+- The new flops of each store share one new ``BUFx2_ASAP7_75t_L`` for their scan enable, whose input joins
+  the net of the enable tree with the smallest half-perimeter once the buffer is added (among the leaf nets
+  of the flops' chain neighbours and the nets above them up to ``scan_en``). Four small nets are touched in
+  place of ten leaf nets: 5, 23, 4 and 19 pins after the join (log of the layout stage). 282 cells are added
+  in place of 278.
+- The base cells' SLVT swaps of the layout stage now come after ``global_route -end_incremental``. Inside
+  the incremental window the global router took the wires off every net of a swapped cell: attempt 1 found
+  799 nets without a wire where the stage had taken off 616. After the move the stage counts the nets
+  without a wire before and after the swaps and fails if they differ (614 and 614).
+- ``flow/eco_route_rounds.sh`` turns the closing notes' DRT-1231 recipe into bounded rounds: it reads the
+  pin from the router's message, finds its net, refuses a net that is touched already or was taken up
+  before, takes the net's wire off in the next round, and fails past ``ECO_ROUTE_ROUNDS`` (4). No round of
+  attempts 2 and 3 met DRT-1231.
+
+Attempt 1: the stock router on the layout as it was
+---------------------------------------------------
+
+``detailed_route`` on eco-3-place's global-route database (``runs/eco_layout.rst``: 278 added, 616 touched
+nets), with every other wire in place, as the closing notes' ECO round does::
+
+    eco route: round 1: 616 touched nets and 0 nets named by DRT-1231 route; 0 wires taken off for the latter
+    eco route: round 1: 799 signal nets without a wire, 93289 keep theirs
+    [INFO DRT-0267] cpu time = 01:47:34, elapsed time = 00:09:02, memory = 1274.94 (MB)   (pin access)
+        Completing 10% with 0 violations.
+        elapsed time = 00:02:52, memory = 15640.41 (MB).
+
+Found: 183 nets beyond the touched ones had no wire (the swaps above). Stopped by hand 3 minutes into the
+first pass, once that was read, to route attempt 2's corrected layout instead.
+
+Attempt 2: the stock router on the corrected layout
+---------------------------------------------------
+
+The layout stage with both changes above (282 added, 0 moved, 614 touched nets, worst setup on placement
+parasitics -85.1 ps before sizing and -5.3 ps after 38 new cells were resized and 95 base cells took SLVT
+twins; 5 min 24 s). Then the stock ``detailed_route``::
+
+    eco route: round 1: 614 signal nets without a wire, 93478 keep theirs
+    [INFO DRT-0267] cpu time = 01:51:27, elapsed time = 00:09:21, memory = 1280.01 (MB)   (pin access)
+        Completing 30% with 680 violations.
+        elapsed time = 00:08:13, memory = 32375.36 (MB).
+        Completing 60% with 1146 violations.
+        elapsed time = 00:18:35, memory = 33036.71 (MB).
+
+Found: in its incremental passes the router builds a worker over every region of the tile and loads every
+wire there, so a pass takes about 31 minutes and 33 GB whatever the patch's size; three such passes come
+before any marker pass, so the route would take two hours or more, no less than the full route's share of
+the run window. Stopped at 60% of the first pass, with no DRT-1231 by then.
+
+Attempt 3: held nets
+--------------------
+
+The closing notes' way to hold other wires: every net that keeps its wire becomes a special net for the
+route, with its wire copied as special shapes, so that the router reads those shapes as fixed and builds no
+routing objects for them; after the route the copies go and each net gets its own wire back, never edited
+(``flow/eco_hold_nets.tcl``). The copy follows odb's own shapes: on 467 sampled nets its 4,467 segment
+boxes equal ``dbWire getShape``'s, and a hold and release of 93 nets gave back every wire and guide. Three
+traps, each met once on the way:
+
+- The router crashed (signal 11 in ``io::Parser::updateNetRouting``) on a special net that still carried
+  its regular wire and on special boxes without a direction: the wire is detached for the route, and each
+  box gets its direction and width, so that the router takes it as it is.
+- The router stopped with DRT-0218 (a guide not connected to the design) on the held nets' guides: they are
+  kept aside and restored after the route.
+- ``dbWire getShape`` gives an empty box for a patch (RECT); the patch's offsets are read from the wire's
+  data.
+
+First run, every other net held (3a). Pin access 7 min 47 s; the passes took 3 min 50 s, 4 min 11 s and 56
+s (12 to 14 GB), against about 31 minutes a pass in attempt 2::
+
+    [INFO DRT-0199]   Number of violations = 1013.      (pass 0)
+    [INFO DRT-0199]   Number of violations = 357.       (pass 1)
+    [INFO DRT-0199]   Number of violations = 330.       (pass 2)
+    [INFO DRT-0199]   Number of violations = 158.
+    [INFO DRT-0199]   Number of violations = 90.
+    [INFO DRT-0199]   Number of violations = 65.
+    [INFO DRT-0199]   Number of violations = 60.        (from then on)
+
+The 60 markers were M2 shorts and spacing between new nets and held nets on the new cells, for example::
+
+    violation type: Short
+        srcs: net:g_domain\[2\].u_domain/u_fail_store/_04629_ net:g_domain\[2\].u_domain/u_fail_store/eco_net_61
+        bbox = (57.8380, 144.5940) - (57.9470, 144.6120) on Layer M2
+
+The new cells stand where filler stood, under base M2 wires that the router may not move now. Stopped in
+the first stubborn-tiles pass. The stage then takes such wires up before the route: a held net with an M1
+or M2 shape across a new cell or within 0.1 um of it (``ECO_CELL_HALO``) is routed again with the touched
+nets, and the layout stage lists its new cells in ``eco_cells.txt`` for this. A round that still ends with
+markers lists the held nets that the router names beside them (``eco_route_marker_nets.txt``), and the
+next round routes those again too, within the same bound of four rounds.
+
+Second run (3b)::
+
+    eco route: round 1: 93478 nets held as special nets for the route, 2286730 shapes
+    eco route: round 1: 660 held nets cross a new cell on M1 or M2 and are routed again, 92818 stay held
+    [INFO DRT-0199]   Number of violations = 2604.      (pass 0)
+    [INFO DRT-0199]   Number of violations = 558.       (pass 1)

@@ -1,0 +1,96 @@
+#!/bin/bash
+# Both revisions from the build folder as it stands (empty on a clean checkout) to their sign-off verdicts,
+# with the stages that do not depend on each other side by side (make signoff):
+#   synthesis of the base
+#   base layout to GDS                 beside   ECO sources, synthesis, netlist patch and proofs
+#   ECO layout, route and finishing    beside   base sign-off run and the base's own checks
+#   ECO sign-off run                   beside   the ECO's own checks
+# Peak memory stays under the machine's 48 GB: the base detailed route (about 36 GB) runs beside the ECO's
+# synthesis and patch only (a few GB), and a sign-off run (about 19 GB) beside the ECO's route (about 25 GB)
+# or beside light checks, never beside another sign-off run. Every thread count is the Makefile's, fixed.
+# Each step's start, wall time and exit go to build/logs/signoff_steps.txt, the machine's used memory every
+# 30 s to build/logs/memory.txt, and each side job's output to its own log, shown when it ends. Either
+# revision failing fails the whole; the ECO is built and judged even when the base sign-off fails.
+set -u -o pipefail
+make_cmd=${MAKE:-make}
+logs=build/logs
+mkdir -p "$logs"
+steps=$logs/signoff_steps.txt
+memory=$logs/memory.txt
+: > "$steps"
+: > "$memory"
+start=$(date +%s)
+
+( while true; do
+    echo "$(date +%T) $(free -m | awk '/^Mem:/ { print $3 }')" >> "$memory"
+    sleep 30
+  done ) &
+watch=$!
+trap 'kill $watch 2>/dev/null' EXIT
+
+# step NAME COMMAND...: runs a step in the foreground and records it
+step() {
+  local name=$1
+  shift
+  local t0
+  t0=$(date +%s)
+  echo "signoff_all: $name starts at $(date +%T)"
+  "$@"
+  local rc=$?
+  printf '%-16s start %s  wall %5d s  exit %d\n' "$name" "$(date -d @"$t0" +%T)" $(( $(date +%s) - t0 )) $rc >> "$steps"
+  echo "signoff_all: $name ended with exit $rc after $(( $(date +%s) - t0 )) s"
+  return $rc
+}
+
+# side NAME COMMAND...: runs a step in the background with its own log; its pid is in $side_pid
+side() {
+  local name=$1
+  shift
+  ( step "$name" "$@" > "$logs/$name.log" 2>&1 ) &
+  side_pid=$!
+}
+
+# finish NAME PID: waits for a side step, shows the end of its log, and returns its exit
+finish() {
+  wait "$2"
+  local rc=$?
+  echo "signoff_all: side step $1 (log $logs/$1.log):"
+  tail -n 25 "$logs/$1.log"
+  return $rc
+}
+
+base=0
+eco=0
+
+step base-synth $make_cmd --no-print-directory synth || { echo "signoff_all: base synthesis failed"; exit 1; }
+
+side eco-prepare bash -c "$make_cmd --no-print-directory eco-patch && $make_cmd --no-print-directory eco-prove"
+prepare=$side_pid
+step base-layout $make_cmd --no-print-directory final power-sources
+layout=$?
+finish eco-prepare $prepare || eco=1
+if [ $layout -ne 0 ]; then
+  echo "signoff_all: the base layout failed, and the ECO revision is built on it; both fail"
+  exit 1
+fi
+
+side base-signoff $make_cmd --no-print-directory base-signoff
+base_pid=$side_pid
+if [ $eco -eq 0 ]; then
+  step eco-layout $make_cmd --no-print-directory eco-final || eco=1
+fi
+finish base-signoff $base_pid || base=1
+
+if [ $eco -eq 0 ]; then
+  side eco-checks $make_cmd --no-print-directory eco-checks
+  checks=$side_pid
+  step eco-signoff $make_cmd --no-print-directory eco-signoff-run || eco=1
+  finish eco-checks $checks || eco=1
+fi
+
+peak=$(sort -k2 -n "$memory" | tail -n 1)
+echo "signoff_all: steps"
+cat "$steps"
+echo "signoff_all: wall time $(( $(date +%s) - start )) s, peak used memory ${peak#* } MB at ${peak%% *}"
+echo "signoff_all: base $([ $base -eq 0 ] && echo passed || echo failed), ECO $([ $eco -eq 0 ] && echo passed || echo failed)"
+[ $base -eq 0 ] && [ $eco -eq 0 ]
