@@ -22,13 +22,19 @@ set ::env(MIN_CLK_ROUTING_LAYER) M5
 set ::env(MAX_ROUTING_LAYER) M7
 source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
 
-# What each signal wire is: its entry count and its length, to find the nets that the router changed
+# What each signal wire is: every entry of its encoding (opcodes and data: points, layers, vias, patches),
+# to find the nets whose wires the route changed
 proc wire_signatures { block } {
   set signatures [dict create]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if { ![$net isSpecial] && $wire ne "NULL" } {
-      dict set signatures [$net getName] [list [$wire count] [$wire getLength]]
+      set entries {}
+      set length [$wire length]
+      for { set index 0 } { $index < $length } { incr index } {
+        lappend entries [$wire getOpcode $index] [$wire getData $index]
+      }
+      dict set signatures [$net getName] $entries
     }
   }
   return $signatures

@@ -232,3 +232,36 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - 278 added, 0 moved, 103 removed
      - not read
      - eco_layout.rst
+   * - eco-route-1
+     - eco-3-place's global-route database (2bd252c), stock incremental ``detailed_route``
+     - detailed route, stopped by hand 3 min into the first pass
+     - not read
+     - not read
+     - as eco-3-place
+     - 0 violations at 10% of the first pass; 799 nets without a wire for 616 touched
+     - 278 added, 0 moved
+     - not read
+     - eco_route_incremental.rst
+   * - eco-route-2
+     - layout stage with shared scan-enable buffers and the swaps after the global route, stock
+       incremental ``detailed_route``
+     - detailed route, stopped by hand at 60% of the first pass (18 min 35 s, 33 GB)
+     - -5.3 after sizing and swaps, on placement parasitics
+     - not read
+     - 0 after incremental global routing
+     - 1,146 violations at 60% of the first pass
+     - 282 added, 0 moved, 103 removed
+     - not read
+     - eco_route_incremental.rst
+   * - eco-route-3a, 3b
+     - as eco-route-2, every other net held as a special net (3a), and held nets across new cells
+       routed again (3b)
+     - detailed route: 3a stuck at 60 markers beside held nets; 3b 0 violations, then a crash writing
+       access points
+     - as eco-route-2
+     - not read
+     - as eco-route-2
+     - 3a: 1,013, 357, 330 ... 60; 3b: 2,604, 558, 423, 28, 2, 2, 0 in 15 min 7 s (20.4 GB peak)
+     - 282 added, 0 moved, 103 removed
+     - not read
+     - eco_route_incremental.rst

@@ -33,6 +33,14 @@ figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 300
 
+# The ECO's own route goal: the incremental route rebuilds only the nets that the patch touches (614) and the
+# base nets whose M1 or M2 wire crosses a new cell (660), and every other net keeps its signed-off wire; this
+# check counted 1,305 rerouted nets on the route-4b patch, where the earlier full route rebuilt about 53,000.
+# The bar leaves 95 nets of room for the router's own choices on the same patch.
+[[goal]]
+figure = "nets_rerouted"
+max = 1400
+
 # MODES
 [[mode]]
 name = "func"
