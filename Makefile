@@ -172,9 +172,10 @@ power-grid: power-sources place
 	  | tee $(REPORTS)/power_grid_place.rpt
 
 # CI
-# The flow through placement, its floorplan and scan targets, and the early sign-off of the placed design
+# The flow through placement, its floorplan and scan targets, the early sign-off of the placed design, and the
+# ECO route rounds on planted router outcomes
 .PHONY: ci
-ci: function prove fourstate check-floorplan early check-place-targets
+ci: function prove fourstate check-floorplan early check-place-targets eco-rounds-test
 
 # FUNCTION
 .PHONY: function prove model-test fourstate
@@ -288,6 +289,12 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_1_eco_grt.odb flow/eco_functional_r
 eco-final: eco-layout
 	$(ECO_ORFS) do-finish do-gds
 	test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds && test -s $(ECO_RESULTS)/6_final.v
+
+# The ECO route's rounds on planted router outcomes: each case must end as scripts/eco_route_rounds_test.sh
+# states (a stub stands in for the router).
+.PHONY: eco-rounds-test
+eco-rounds-test:
+	scripts/eco_route_rounds_test.sh
 
 # Every chain of the ECO revision must shift through each stage, the new flops included, and a chain with
 # one link cut must fail.

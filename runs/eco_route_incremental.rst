@@ -119,3 +119,143 @@ Second run (3b)::
     eco route: round 1: 660 held nets cross a new cell on M1 or M2 and are routed again, 92818 stay held
     [INFO DRT-0199]   Number of violations = 2604.      (pass 0)
     [INFO DRT-0199]   Number of violations = 558.       (pass 1)
+    [INFO DRT-0199]   Number of violations = 423.       (pass 2)
+    [INFO DRT-0199]   Number of violations = 28.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 02:22:40, elapsed time = 00:15:07, memory = 17439.86 (MB), peak = 20421.06 (MB)
+
+The route was clean, but the router then crashed writing its access points back into the database (signal
+11 in ``dbITerm::setAccessPoint`` from ``io::Writer::updateDbAccessPoints``). The database carried the base
+route's pin access catalog, indexed for each instance (indices 0 to 3 on 102,206 instances), while the 282
+new cells had none (index -1). The stage now clears that catalog before the route (every instance's index,
+the masters' pin access and 7,074 block access points); the router computes pin access for every cell in
+any case, so no shape changes. A public flow script found by search describes the same crash after an ECO
+with the same cause, which decided the fix; none of its code is used.
+
+The stage: run eco-4
+--------------------
+
+``make eco-final`` in the clean checkout of route-4b's build folder at commit f3935d3, 12 threads, beside
+the ECO's synthesis and store proof (``make eco-patch eco-prove``, 16 min 23 s; the patch was kept by its
+checksum stamp)::
+
+    eco: 4 new flops of g_domain\[0\].u_domain/u_fail_store/ take their scan enable from ...eco_scan_enable_buf on net11505 (5 pins, 12.0 um half-perimeter with the buffer), of 10 nets of the enable tree
+    eco: 282 cells added (16 flops, 0 copied from the base netlist), 0 cells moved, 282 added or moved
+    eco: 614 touched nets, 332 wires removed, 614 signal nets without a wire
+    eco: 95 base cells swapped to another threshold voltage (0 of them kept at their size)
+    eco: 614 signal nets without a wire after the swaps, as before them
+    eco route: round 1: 93478 nets held as special nets for the route, 2286730 shapes
+    eco route: round 1: 660 held nets cross a new cell on M1 or M2 and are routed again, 92818 stay held
+    eco route: round 1: pin access catalog cleared (indices 0 to 3 of 152 masters, 7074 block access points)
+    [INFO DRT-0199]   Number of violations = 2604.
+    [INFO DRT-0199]   Number of violations = 558.
+    [INFO DRT-0199]   Number of violations = 423.
+    [INFO DRT-0199]   Number of violations = 28.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 02:41:58, elapsed time = 00:17:08, memory = 17614.61 (MB), peak = 20549.12 (MB)
+    eco route rounds: routed in round 1; nets taken up in earlier rounds: 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reading
+     - Elapsed
+   * - layout stage (patch, placement, sizing, leaves, chains, scan-enable buffers, incremental global
+       route, swaps)
+     - 282 added (16 flops), 0 moved, 103 removed; worst setup on placement parasitics -85.1 ps before
+       sizing, -5.3 ps (TNS -29.6 ps) after
+     - 4 min 12 s
+   * - detailed route, one round
+     - 614 touched and 660 crossing nets routed, 92,818 nets held; 0 violations after 7 passes; no
+       DRT-1231
+     - 30 min 12 s (pin access 9 min 7 s, routing 17 min 8 s), 20.5 GB peak
+   * - finishing stage (the base revision's threshold-voltage ECO, final report, GDS)
+     - setup -24.5 ps on the flow's extraction before, +0.2 ps after 14 cells took SLVT twins; hold +4.4
+       ps; every one of 94,092 wired nets keeps its wire through the swaps
+     - 18 min 42 s
+   * - sign-off ``frozen`` alone (``--only frozen``)
+     - 11 of 11 items pass; cells_added 282, cells_removed 103, cells_resized 109, cells_moved 0,
+       nets_rerouted 1,305
+     - 5 min 26 s
+
+The full route of eco-2 took 84 min on the old machine and about 157 min for the base route here; the held
+route takes 30 min here, most of it pin access over the whole tile. ``signoff/bira_tile_eco.toml`` now bars
+``nets_rerouted`` at 1,400: what this route needs (1,305 on this patch) with 95 nets of room, where the full
+route rebuilt about 53,000.
+
+The route stage's own line on changed wires in this run is wrong: it compared a pointer to each wire's
+length and so called all 93,478 held wires changed. Commit 24ef953 compares every entry of each wire's
+encoding instead; that stage was not run again here, since it changes only the report. A separate script
+compared 4,695 sampled nets (every 20th wired net) between route-4b's ``6_final.odb`` and eco-4's
+``5_route.odb`` the same way: 4,647 wires identical entry for entry, 27 untouched nets changed (the share of
+the 660 crossing nets that the sample predicts is 33) and 21 touched nets changed.
+
+Sign-off of eco-4
+-----------------
+
+``make eco-signoff-run`` (``signoff run signoff/bira_tile_eco.toml -j 8 --record`` in the ECO's source copy,
+52 min) beside ``make eco-checks`` (9 min 22 s)::
+
+    PASS  frozen       11 of 11 items passed, 650 s
+    PASS  slack        36 of 36 items passed, 867 s
+    PASS  routing      6 of 6 items passed, 3044 s
+    PASS  rtl          6 of 6 items passed, 3093 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS bira_tile_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Timing before and after the ECO, from the sign-off runs of route-4b (base) and eco-4 (worst slack, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, base
+     - Setup, ECO
+     - Hold, base
+     - Hold, ECO
+   * - func SS
+     - +18.0
+     - +0.2
+     - +15.9
+     - +15.8
+   * - func TT
+     - +232.9
+     - +242.4
+     - +8.1
+     - +7.7
+   * - func FF
+     - +333.1
+     - +337.9
+     - +2.5
+     - +2.0
+   * - shift SS / TT / FF
+     - +7,233 / +7,393 / +7,484
+     - +7,232 / +7,392 / +7,482
+     - as func
+     - as func
+
+The ECO's worst setup path at SS runs from the domain-1 fail queue's ``fail_row[7]`` into the store's
+``local_column[6]``, through the patched logic; its margin is 0.2 ps. Own checks on eco-4: 16 of 16 chains
+with 13,932 scan flops shift through every stage and the cut chain fails; SLVT 19.18% of 94,010 cells;
+starting utilization 50.12%; four-state pass; both self-tests fail as they must.
+
+What was not done
+-----------------
+
+- Attempts 1 and 2 were stopped, not run to their end: neither reached a marker pass, so whether the
+  stock incremental route converges on this patch, and whether it meets DRT-1231 later, is not known.
+- The DRT-1231 rounds and the marker rounds of ``flow/eco_route_rounds.sh`` never fired in a real route
+  (no DRT-1231, no marker left after round 1). ``make eco-rounds-test`` (in CI) runs the wrapper against a
+  stub router on five planted outcomes: the same pin twice, a pin of a touched net, markers beside a held
+  net, a crash and a new pin in every round; each ends as it must, and the test fails when the wrapper's
+  repeat guard is taken out (tried once on a copy).
+- The halo of 0.1 um around new cells was chosen once and not varied; attempt 3a shows that without the
+  crossing nets the route stops at 60 markers.
+- Pin access still runs over the whole tile (9 minutes); the router has no option here to limit it to the
+  ECO's region.
+

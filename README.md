@@ -34,23 +34,29 @@ clock-to-output of `rtr_rdata[0]` 359.8 / 274.8 / 227.7 ps and of `axi_rdata[0]`
 ps at SS / TT / FF, and the `func` SDC on the written netlist and SPEF +18.0 ps setup and +15.9 ps hold at
 SS, as on route-4.
 
-The ECO revision `bira_tile_eco` is not signed off. Its first run, eco-1 (patch of commit 02e0fe1),
-ended SIGNOFF FAIL on `gatesim` and `rtl`, because the netlist patch left the REVISION register at
-0x0001_0000; four probe runs traced the `rtl` misses to that one bit. The patch of commit 45bf8b5 also
-covers the AXI slave's read data (278 cells, every proof proven). Its run eco-2, the ECO half of a `make
-signoff` on route-4's database at commit 45bf8b5, added 278 cells and moved none, routed to 0 violations
-and passed every sign-off check that ended, but the `routing` check was killed for memory beside other
-runs, so the run ended in an error. The machine was replaced before that run was repeated, and its
-build folder went with it. On route-4b's database the ECO patch and placement were made again with
-eco-2's figures (run eco-3-place); its detailed route, about three hours on the replacement machine, was
-not started. Run record: `runs/eco_layout.rst`.
+The ECO revision `bira_tile_eco`: run eco-4 (commit f3935d3, sign-off configuration of 24ef953) made it
+on route-4b's database in the same build folder, with the ECO patch kept by its checksum stamp and the
+store proof passing again. The ECO is routed incrementally now: every net that keeps its wire is held as a
+fixed special net for the router, and only the 614 nets that the patch touches and the 660 base nets whose
+M1 or M2 wire crosses a new cell are routed (0 violations in one round, 30 min, 20.5 GB), where the earlier
+stage routed every signal wire again (157 min and 36 GB here). 282 cells added, 0 moved; sign-off's
+`frozen` counts 1,305 rerouted nets, against a new goal of at most 1,400. `signoff run signoff/bira_tile_eco.toml --record` on it
+(from the ECO's source copy): SIGNOFF PASS, 28 passed, with `equiv` and `rtl` proving the routed ECO equal
+to the patched RTL's netlist and to the patched RTL, and `goals` holding 282 added or moved cells (at most
+300) and 1,305 rerouted nets (at most 1,400); not applicable there: `lock` (the source copy has no lock
+beside it), `antenna`, `rebuilt`, `levels`, `faults` and `record`. The own checks pass on it: 16 of 16
+chains with 13,932 scan flops, SLVT 19.18%, starting utilization 50.12%, four-state. Run records:
+`runs/eco_route_incremental.rst` (the three route attempts and eco-4), `runs/eco_layout.rst` (the patch
+and the earlier runs eco-1 and eco-2).
 
-Release 1.0 is not made: no single `make signoff` has yet passed both revisions. The replacement machine
-runs the flow about twice as slowly as the one that built route-4 (run route-4b: 3 h 54 min from an
-empty folder to the base GDS, 157 min of it detailed routing, and 42 min for the sign-off run), so the
-whole `make signoff` of both revisions needs about 9 to 10 hours there. Make keeps each finished
-stage in the build folder, and the ECO patch is redone only when its inputs change, so the make can be
-resumed from where it stopped; the run that resumes it also repeats the base sign-off run.
+Release 1.0 is not made: no single `make signoff` from a clean checkout has passed both revisions. `make
+signoff` now runs independent stages side by side (`scripts/signoff_all.sh`: the ECO's synthesis, patch and
+proof beside the base layout; the base sign-off run beside the ECO's layout, route and finishing; the ECO's
+own checks beside its sign-off run) and records each step's time and the machine's memory in
+`build/logs`. From the stage times measured here (base to GDS 3 h 54 min in route-4b; ECO layout, route and
+finishing 53 min and its sign-off run 52 min in eco-4) it should take about 5 h 30 min; it has not
+been run whole, so that figure is an estimate, not a measurement. The release run needs a working day of its
+own from an empty build folder.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit message.
@@ -77,11 +83,16 @@ a review finding or a failing test, named in its commit message.
 
 | target (specification), ECO revision | measured `bira_tile_eco` | run |
 |---|---|---|
-| sign-off | eco-2: ended in an error, `routing` killed for memory; `frozen`, `slack`, `equiv`, `gatesim`, `drc`, `lvs`, `bench`, `coverage`, `clocks` and `ir` passed; own checks not run. eco-1: SIGNOFF FAIL, 26 passed, `gatesim` and `rtl` failed on the REVISION bit | eco-2, eco-1 |
-| at most 300 cells added or moved | 278 added (16 flops), 0 moved, 103 removed | eco-2 |
-| setup / hold, `func` | eco-2: +0.9 ps setup and +4.3 ps hold after the finishing stage (flow figures; sign-off's `slack` passed, its figures not kept). eco-1 (sign-off): setup +2.6 / +253.3 / +348.8 ps at SS / TT / FF; hold +15.7 / +7.6 / +1.8 ps | eco-2, eco-1 |
-| clocks, slew, DRC, LVS, IR drop | eco-1: clock-pin slew 53.2 ps at TT; data slew worst 309.3 ps at SS; DRC 0; LVS pass; IR drop 1.60% | eco-1 |
-| scan | eco-1: 16 of 16 chains, 13,932 scan flops (`make eco-scan-shift`) | eco-1 |
+| sign-off | SIGNOFF PASS, 28 passed (`--record`); the `--release` run is in the record when it has run. Earlier: eco-2 ended in an error (`routing` killed for memory), eco-1 SIGNOFF FAIL on the REVISION bit | eco-4 |
+| at most 300 cells added or moved | 282 added (16 flops, 4 scan-enable buffers), 0 moved, 103 removed, 109 resized; 1,305 nets rerouted (goal: at most 1,400) | eco-4 |
+| setup at SS with 5% OCV, 35 ps uncertainty | `func` SS / TT / FF: +0.2 / +242.4 / +337.9 ps (base route-4b: +18.0 / +232.9 / +333.1); `shift`: +7,232 / +7,392 / +7,482 ps; the finishing stage swapped 14 cells to SLVT | eco-4 |
+| hold at SS and FF, 8 ps uncertainty | `func` and `shift` alike: +15.8 ps at SS, +7.7 at TT, +2.0 at FF (base: +15.9 / +8.1 / +2.5) | eco-4 |
+| clock trees, slew | port registers within 31.4 ps of the mean at SS (limit 58.8 ps); clock-pin slew at TT worst 53.2 ps, 0 of 13,949 pins over 60 ps; data slew worst 315.5 ps at SS (limit 320) | eco-4 |
+| DRC, LVS, IR drop, power | sign-off deck 0 violations; LVS pass; 0 router violations; worst rail 1.60%; 90.85 mW at TT on `workload` | eco-4 |
+| equal to the patched RTL | `rtl`: 555 of 555 outputs and 13,939 of 13,939 register next states proved; `equiv`: 13,949 of 13,949 registers against the patched RTL's netlist | eco-4 |
+| bench, coverage, mutants, gate level | bench 15 of 15; coverage 98.9% of lines, 98.7% of branches; mutants 30 of 30 and 20 of 20; `gatesim` 22 of 22 | eco-4 |
+| scan: 16 chains flushed through every stage | 16 of 16 chains, 13,932 scan flops, 1,912 shifts each (`make eco-scan-shift`); the cut chain fails | eco-4 |
+| SLVT at most 28%, 50% starting utilization | 19.18% of 94,010 cells; 50.12% | eco-4 |
 
 Stage runtimes (route-4, from the flow's logs): synthesis 4.5 min, floorplan 1.2 min, placement 8.1
 min, clock trees 5.0 min (8 threads); global routing 17.6 min, detailed routing 76.7 min (35.6 GB),
@@ -98,22 +109,27 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the model's own tests,
 the store equivalence proof, the four-state Icarus run, the flow through placement, the early sign-off
 run on the placed database, the floorplan and scan check, and the SLVT and starting-utilization checks
-on the placed database. Each own check also runs once on its deliberate bad input and must fail there.
+on the placed database, and the ECO route's rounds against a stub router. Each own check also runs once on
+its deliberate bad input and must fail there.
 
     make signoff
 
-rebuilds the tile from a clean checkout to GDS, runs the whole sign-off command on it
-(`build/signoff/bira_tile`), then the scan shift simulation, the SLVT and utilization checks on the final
-database and the four-state run. It then builds the ECO revision on the base database (`make
-eco-signoff`: the netlist patch and its proof, the store proof on the patched RTL, the layout stage and
-the finishing stage) and runs the same sign-off and own checks on it (`build/signoff/bira_tile_eco`).
+rebuilds both revisions from a clean checkout to GDS and judges them (`scripts/signoff_all.sh`). The base
+tile gets the whole sign-off command (`build/signoff/bira_tile`), then the scan shift simulation, the SLVT
+and utilization checks on the final database and the four-state run. The ECO revision is built on the base
+database (the netlist patch and its proof and the store proof on the patched RTL, beside the base layout;
+then the layout stage, the incremental route and the finishing stage) and gets the same sign-off and own
+checks (`build/signoff/bira_tile_eco`). Stages that do not depend on each other run side by side, and
+`build/logs` keeps each step's wall time, the machine's used memory every 30 s, and each side job's log.
 Either revision failing fails the target. Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make final`, `make image`, `make image-final`, `make power-grid`,
 `make scan-shift`, `make eco-guard-test` (the threshold-voltage ECO's guards on planted faults, then
 the finishing stage again), `make handoff` (the hand-off views of a routed revision, listed in the
 integration notes), `make eco-src` (the ECO revision's sources, patched from `eco/patches` into
 `build/eco/src`), `make eco-prove` (the store proof on the patched store and reference),
-`make eco-synth` (the ECO revision's netlist), `make eco-patch` (the gate-level patch of
+`make eco-synth` (the ECO revision's netlist), `make eco-final` (the ECO's layout, route and finishing),
+`make eco-signoff` (the ECO half alone), `make eco-rounds-test` (the ECO route's rounds against a stub
+router on planted outcomes), `make eco-patch` (the gate-level patch of
 `scripts/eco_patch.py` from the base and ECO netlists, its proof, and the proof's failure on a planted
 fault; about 15 minutes on the machine that built route-4 and 45 on the present one, redone only when the
 content of either netlist or of the script changes, as a checksum stamp tells), and
@@ -149,6 +165,8 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 | `scripts/check_slvt.tcl`: SLVT at most 28% of cells | the same database with every second LVT cell swapped to SLVT in memory, in every CI run |
 | `scripts/check_utilization.tcl`: 50% starting utilization, 1.6:1 core | the floorplan's core made 4% taller in memory, in every CI run |
 | `flow/eco_route.tcl` guards: no cell moved, added or removed, every change a Vt twin, no wire lost | `make eco-guard-test`: one cell shifted by a site after the repair, and one swapped cell's wire taken off after the swaps (run by hand once; the stage then runs again clean) |
+| `flow/eco_route_rounds.sh`: DRT-1231 and marker rounds, bounded, no net taken up twice | `make eco-rounds-test`, five planted router outcomes against a stub, in every CI run; the test itself fails with the wrapper's repeat guard taken out (run by hand once) |
+| `flow/eco_functional.tcl`: the base cells' SLVT swaps take no wire off | not yet seen failing on a planted input; it held in eco-route-2 and eco-4 (614 nets without a wire before and after) |
 | `scripts/scan_shift.sh`: a pattern through every stage of all 16 chains of the database | one scan link cut at run time (`SCAN_FAULT=break:5:400`), in every `make signoff`; a swapped pair and an added inverter were also caught once by hand |
 | `scripts/check_handoff.tcl`: the views of `make handoff` read back; clock-to-output falls from SS to TT to FF, the abstract's pins are the netlist's ports, every loaded net has parasitics, the SDCs match the netlist, every cell's supply is connected | an FF model replaced by the SS one, a truncated TT model, an abstract without `rtr_rdata[5]`, an SDC line naming a missing port, a SPEF without one loaded net, and power netlists with one decap's VDD and one SRAM's VSS taken out (run by hand once) |
 
@@ -167,16 +185,21 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
   (commit 2ea1bbd) was held for 97 minutes and its ECO half, with the first ECO patch, was stopped.
   Eco-2's (commit 45bf8b5) ended with the ECO sign-off run's `routing` check killed for memory, because
   other runs shared the machine. Route-4b's (commit 45bf8b5, replacement machine) passed its base half
-  and was stopped when the ECO half began. On the replacement machine the whole target needs about 9
-  to 10 hours; it is not part of CI, whose flow ends at placement. A sign-off run takes about 9 GB in
-  its own process and up to about 10 GB more in its OpenROAD sessions, so three runs, or one beside a
-  detailed route (36 GB), overfill the machine's 47 GB; two ran side by side in route-4b.
-- The ECO's detailed route rebuilds every signal wire along the kept guides, because six tries that
-  routed only the touched nets each stopped on a pin of an untouched net without an access point
-  (DRT-1231, `runs/eco_layout.rst`). The clock wires stay. `flow/eco_incremental_trial.tcl` is the
-  earlier trial outside the flow (`runs/eco_route_trial.rst`). The threshold-voltage ECO's guards fail on
-  the planted faults of `make eco-guard-test` (a moved cell, a lost wire); the instance-count and
-  Vt-twin guards have no planted fault yet.
+  and was stopped when the ECO half began; eco-4 then built and judged the ECO half in that build folder
+  by its make targets, not by `make signoff`. The side-by-side `make signoff` of `scripts/signoff_all.sh`
+  has not run whole; its six-hour estimate rests on stage times from route-4b and eco-4. It is not part of
+  CI, whose flow ends at placement. A sign-off run takes about 9 GB in its own process and up to about
+  10 GB more in its OpenROAD sessions; the script never runs two at once, nor one beside the base
+  detailed route (36 GB).
+- The ECO's route holds every untouched net as a special net and routes the touched nets and the nets
+  that cross a new cell (`runs/eco_route_incremental.rst`). It relies on three fixes for router traps
+  found on the way (a special net's regular wire and guides are set aside, special boxes get their
+  direction, the old pin access catalog is cleared). Pin access still runs over the whole tile (9 min of
+  the 30). The stock incremental route was stopped in both tries, so its convergence on this patch is
+  not known. `flow/eco_incremental_trial.tcl` is the earliest trial outside the flow
+  (`runs/eco_route_trial.rst`). The threshold-voltage ECO's guards fail on the planted faults of `make
+  eco-guard-test` (a moved cell, a lost wire); the instance-count and Vt-twin guards have no planted
+  fault yet.
 - The ECO netlist patch (`scripts/eco_patch.py`) adds 276 cells, 16 of them flops, against the
   specification's estimate of 136. Its net matching is by simulation, each store's patch is proved
   against the ECO-synthesized store it was cut from, and sign-off's `equiv` proves the patched netlist
