@@ -133,7 +133,7 @@ The logs of every session are kept in ``build/handoff/REVISION/logs/``.
 Revisions
 ---------
 
-Both revisions ship, each with its routed database, GDS and the views above, and each with a sign-off record. The base revision is signed off (run route-4, rebuilt unchanged as run route-4b), and its views were built and read back on route-4b. The ECO revision's present layout is run eco-4 (runs/eco_route_incremental.rst): the base routed database with 282 cells added and none moved, the nets that the patch touches and the base nets that cross a new cell routed again, and every other wire the base's. It passes sign-off (SIGNOFF PASS, 28 passed, with the routed netlist proved equal to the patched RTL), and its views were written and read back from that database (``make handoff REVISION=bira_tile_eco REVISION_RESULTS=build/bira_tile_eco/results/asap7/bira_tile/eco``, into ``build/handoff/bira_tile_eco``). Its timing margins are thinner than the base's: setup +0.2 ps at SS against +18.0, hold +2.0 ps at FF against +2.5 (sign-off, func). Neither revision is yet part of a release run (README).
+Both revisions ship, each with its routed database, GDS and the views above, and each with a sign-off record. The base revision is signed off (run route-4, rebuilt unchanged as run route-4b), and its views were built and read back on route-4b. The ECO revision's present layout is run eco-4 (runs/eco_route_incremental.rst): the base routed database with 282 cells added and none moved, the nets that the patch touches and the base nets that cross a new cell routed again, and every other wire the base's. It passes sign-off (SIGNOFF PASS, 28 passed, and 29 passed at ``--release``, with the routed netlist proved equal to the patched RTL), and its views were written and read back from that database (``make handoff REVISION=bira_tile_eco REVISION_RESULTS=build/bira_tile_eco/results/asap7/bira_tile/eco``, into ``build/handoff/bira_tile_eco``). Its timing margins are thinner than the base's: setup +0.2 ps at SS against +18.0, hold +2.0 ps at FF against +2.5 (sign-off, func). Neither revision is yet part of a release run (README).
 
 .. list-table::
    :header-rows: 1

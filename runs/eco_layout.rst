@@ -29,6 +29,11 @@ um2. The copy now finds nothing to copy.
 Detailed route
 --------------
 
+The stage no longer routes every signal wire again: since commit f3935d3 it routes only the touched nets
+and the base nets that cross a new cell, with every other net held (``runs/eco_route_incremental.rst``,
+which also finds that the nets of the DRT-1231 stops below were touched nets). The tries below led to the
+full route that the runs eco-1 and eco-2 used.
+
 Tries 1 to 6 routed only the touched nets, stepped by hand with workers of 21 gcells in three passes over
 unrouted nets, then marker passes of the stock size, on 4 threads (14 to 15 GB).
 

@@ -244,9 +244,20 @@ The ECO's worst setup path at SS runs from the domain-1 fail queue's ``fail_row[
 with 13,932 scan flops shift through every stage and the cut chain fails; SLVT 19.18% of 94,010 cells;
 starting utilization 50.12%; four-state pass; both self-tests fail as they must.
 
+``signoff run signoff/bira_tile_eco.toml -j 8 --release`` on the same database (45 min 44 s, beside the
+ECO's ``make handoff``, 30 min 13 s, whose views all read back)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bira_tile_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+At the release the probe bench does not count, so the mutant draw stands at 29 of 30 (96.7%), as for the
+base revision, and 20 of 20 control mutants.
+
 What was not done
 -----------------
 
+- eco-4 was made by the ECO's make targets in route-4b's build folder, not by one ``make signoff`` from an
+  empty folder; ``scripts/signoff_all.sh`` has not run whole.
 - Attempts 1 and 2 were stopped, not run to their end: neither reached a marker pass, so whether the
   stock incremental route converges on this patch, and whether it meets DRT-1231 later, is not known.
 - The DRT-1231 rounds and the marker rounds of ``flow/eco_route_rounds.sh`` never fired in a real route

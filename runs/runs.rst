@@ -268,7 +268,7 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
    * - eco-4
      - ECO patch of commit 45bf8b5 (kept by its stamp) on route-4b's database, stage of f3935d3 (held-net
        route), sign-off configuration of 24ef953
-     - GDS of ``bira_tile_eco``; whole sign-off run, SIGNOFF PASS (28 passed); own checks pass
+     - GDS of ``bira_tile_eco``; whole sign-off run, SIGNOFF PASS (28 passed), ``--release`` SIGNOFF PASS (29 passed); own checks pass
      - +0.2 / 0 at SS (sign-off)
      - +2.0 at FF (sign-off)
      - 0 after incremental global routing

@@ -45,7 +45,13 @@ stage routed every signal wire again (157 min and 36 GB here). 282 cells added, 
 to the patched RTL's netlist and to the patched RTL, and `goals` holding 282 added or moved cells (at most
 300) and 1,305 rerouted nets (at most 1,400); not applicable there: `lock` (the source copy has no lock
 beside it), `antenna`, `rebuilt`, `levels`, `faults` and `record`. The own checks pass on it: 16 of 16
-chains with 13,932 scan flops, SLVT 19.18%, starting utilization 50.12%, four-state. Run records:
+chains with 13,932 scan flops, SLVT 19.18%, starting utilization 50.12%, four-state. `make handoff
+REVISION=bira_tile_eco REVISION_RESULTS=build/bira_tile_eco/results/asap7/bira_tile/eco` wrote and read
+back every view of eco-4 (30 min): clock-to-output of `rtr_rdata[0]` 360.2 / 275.1 / 228.0 ps and of
+`axi_rdata[0]` 438.4 / 311.5 / 240.6 ps at SS / TT / FF, and the `func` SDC on the written netlist and SPEF
++0.2 ps setup and +15.6 ps hold at SS (`shift`: +7,231.6 ps setup). On the same database, `signoff run signoff/bira_tile_eco.toml
+--release` gives SIGNOFF PASS with 29 passed (record 18 of 18 figures against `runs/signoff.csv`; mutant draw
+29 of 30, 96.7%, without the probe bench, and 20 of 20 control mutants; 45 min). Run records:
 `runs/eco_route_incremental.rst` (the three route attempts and eco-4), `runs/eco_layout.rst` (the patch
 and the earlier runs eco-1 and eco-2).
 
@@ -54,8 +60,10 @@ signoff` now runs independent stages side by side (`scripts/signoff_all.sh`: the
 proof beside the base layout; the base sign-off run beside the ECO's layout, route and finishing; the ECO's
 own checks beside its sign-off run) and records each step's time and the machine's memory in
 `build/logs`. From the stage times measured here (base to GDS 3 h 54 min in route-4b; ECO layout, route and
-finishing 53 min and its sign-off run 52 min in eco-4) it should take about 5 h 30 min; it has not
-been run whole, so that figure is an estimate, not a measurement. The release run needs a working day of its
+finishing 53 min and its sign-off run 52 min in eco-4) its longest chain of steps adds up to about 5 h
+40 min, before any slowing of steps that share the cores (the ECO route's 12 threads beside the base
+sign-off run's 8 jobs on 15 cores). It has not been run whole, so that figure is an estimate, not a
+measurement. The release run needs a working day of its
 own from an empty build folder.
 
 RTL freeze: the RTL of commit d1a353a is frozen. From here an RTL change needs a reason from a report,
@@ -83,7 +91,7 @@ a review finding or a failing test, named in its commit message.
 
 | target (specification), ECO revision | measured `bira_tile_eco` | run |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 28 passed (`--record`); the `--release` run is in the record when it has run. Earlier: eco-2 ended in an error (`routing` killed for memory), eco-1 SIGNOFF FAIL on the REVISION bit | eco-4 |
+| sign-off | SIGNOFF PASS, 28 passed (`--record`); `--release` SIGNOFF PASS, 29 passed. Earlier: eco-2 ended in an error (`routing` killed for memory), eco-1 SIGNOFF FAIL on the REVISION bit | eco-4 |
 | at most 300 cells added or moved | 282 added (16 flops, 4 scan-enable buffers), 0 moved, 103 removed, 109 resized; 1,305 nets rerouted (goal: at most 1,400) | eco-4 |
 | setup at SS with 5% OCV, 35 ps uncertainty | `func` SS / TT / FF: +0.2 / +242.4 / +337.9 ps (base route-4b: +18.0 / +232.9 / +333.1); `shift`: +7,232 / +7,392 / +7,482 ps; the finishing stage swapped 14 cells to SLVT | eco-4 |
 | hold at SS and FF, 8 ps uncertainty | `func` and `shift` alike: +15.8 ps at SS, +7.7 at TT, +2.0 at FF (base: +15.9 / +8.1 / +2.5) | eco-4 |
@@ -97,7 +105,9 @@ a review finding or a failing test, named in its commit message.
 Stage runtimes (route-4, from the flow's logs): synthesis 4.5 min, floorplan 1.2 min, placement 8.1
 min, clock trees 5.0 min (8 threads); global routing 17.6 min, detailed routing 76.7 min (35.6 GB),
 finishing with the ECO 9.6 min (12 threads); the whole sign-off run about 31 min on 8 jobs; `make signoff` in all 4 h 7 min with the 97-minute hold, about 2 h 30 min without it. On the replacement machine (route-4b) each stage took 1.1 to 2.2 times as
-long, detailed routing 157.4 min (35.8 GB), and the base half of `make signoff` 4 h 43 min. Figures from
+long, detailed routing 157.4 min (35.8 GB), and the base half of `make signoff` 4 h 43 min. The ECO half
+of run eco-4 there: layout stage 4.2 min, incremental route 30.2 min (20.5 GB), finishing 18.7 min, the
+sign-off run 52 min beside the ECO's own checks (9.4 min) and its hand-off views. Figures from
 sign-off rest on the typical-only fakeram Liberty for every path that touches a macro.
 
 ## Building and testing
@@ -176,6 +186,10 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
   the requirements estimate and the 86,000 of the corrected planned size. The fail stores (about 6,100
   cells each at 16 dependents), the column steering of the 16 subarray slices and the five-entry fail
   queues are the largest parts. Nothing is padded or removed to change the figure.
+- The ECO revision's setup margin at SS is +0.2 ps (eco-4), on a path from the domain-1 fail queue into
+  the store's patched column logic, and its hold at FF +2.0 ps. The finishing stage's threshold-voltage
+  ECO brought setup there from -24.5 ps (flow extraction) to +0.2 ps with 14 SLVT swaps; nothing else was
+  tried to widen it.
 - Hold at FF is +2.5 ps in both modes (route-4). Hold repair reaches +10 ps at global route, and the
   legalization and detailed routing after it take most of that back.
 - The worst data slew is 315.5 ps at SS (route-4), 4.5 ps under the limit, on a repair register input.
