@@ -1108,6 +1108,23 @@ puts "eco: $swapped base cells swapped to another threshold voltage ($kept_size 
 foreach inst $new_insts {
   $inst setDoNotTouch 0
 }
+# ECO_SWAP_FAULT=1 plants a fault for the guard's own test: the wire of one swapped cell's output net goes.
+if { [info exists ::env(ECO_SWAP_FAULT)] && $::env(ECO_SWAP_FAULT) } {
+  dict for {name master} $base_masters {
+    set inst [$block findInst $name]
+    if { [[$inst getMaster] getName] eq $master } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL" } {
+        puts "eco: planted fault: the wire of [[$iterm getNet] getName] goes"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        break
+      }
+    }
+    break
+  }
+}
 set unwired_after [unwired_nets $block]
 if { $unwired_after != $unwired_before } {
   error "eco: the swaps took the wires off [expr { $unwired_after - $unwired_before }] nets"

@@ -176,7 +176,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. `build/` holds every generated 
 | `scripts/check_utilization.tcl`: 50% starting utilization, 1.6:1 core | the floorplan's core made 4% taller in memory, in every CI run |
 | `flow/eco_route.tcl` guards: no cell moved, added or removed, every change a Vt twin, no wire lost | `make eco-guard-test`: one cell shifted by a site after the repair, and one swapped cell's wire taken off after the swaps (run by hand once; the stage then runs again clean) |
 | `flow/eco_route_rounds.sh`: DRT-1231 and marker rounds, bounded, no net taken up twice | `make eco-rounds-test`, five planted router outcomes against a stub, in every CI run; the test itself fails with the wrapper's repeat guard taken out (run by hand once) |
-| `flow/eco_functional.tcl`: the base cells' SLVT swaps take no wire off | not yet seen failing on a planted input; it held in eco-route-2 and eco-4 (614 nets without a wire before and after) |
+| `flow/eco_functional.tcl`: the base cells' SLVT swaps take no wire off | `ECO_SWAP_FAULT=1` on the layout stage takes the wire off one swapped cell's output net after the swaps: the stage stops with "the swaps took the wires off 1 nets" (run by hand once, into a scratch folder); it held in eco-route-2 and eco-4 (614 nets without a wire before and after) |
 | `scripts/scan_shift.sh`: a pattern through every stage of all 16 chains of the database | one scan link cut at run time (`SCAN_FAULT=break:5:400`), in every `make signoff`; a swapped pair and an added inverter were also caught once by hand |
 | `scripts/check_handoff.tcl`: the views of `make handoff` read back; clock-to-output falls from SS to TT to FF, the abstract's pins are the netlist's ports, every loaded net has parasitics, the SDCs match the netlist, every cell's supply is connected | an FF model replaced by the SS one, a truncated TT model, an abstract without `rtr_rdata[5]`, an SDC line naming a missing port, a SPEF without one loaded net, and power netlists with one decap's VDD and one SRAM's VSS taken out (run by hand once) |
 
