@@ -190,7 +190,14 @@ route rebuilt about 53,000.
 
 The route stage's own line on changed wires in this run is wrong: it compared a pointer to each wire's
 length and so called all 93,478 held wires changed. Commit 24ef953 compares every entry of each wire's
-encoding instead; that stage was not run again here, since it changes only the report. A separate script
+encoding instead. The route of that commit was run again on eco-4's global-route database in a scratch
+folder (run eco-4-repeat, 12 threads, alone on the machine: 19 min 36 s)::
+
+    eco route: round 1: 0 violations; of 93478 nets that kept their wires, 595 have another wire and 0 lost theirs (eco_route_changed_nets.txt)
+
+So 595 of the 660 crossing nets came back with another wire and 65 with the same one, and no held net
+changed. Its ``5_route.odb`` and eco-4's carry the same wire, entry for entry, on all 94,092 wired nets: the
+stage repeats exactly at a fixed thread count. A separate script
 compared 4,695 sampled nets (every 20th wired net) between route-4b's ``6_final.odb`` and eco-4's
 ``5_route.odb`` the same way: 4,647 wires identical entry for entry, 27 untouched nets changed (the share of
 the 660 crossing nets that the sample predicts is 33) and 21 touched nets changed.

@@ -276,3 +276,14 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - 282 added (16 flops), 0 moved, 103 removed; 1,305 nets rerouted
      - 13,399 / 56.3%
      - eco_route_incremental.rst
+   * - eco-4-repeat
+     - eco-4's global-route database, route stage of 24ef953, scratch folder
+     - detailed route only
+     - not read
+     - not read
+     - as eco-4
+     - 0 violations in one round; the same wire as eco-4 on all 94,092 wired nets; 595 of 93,478 kept
+       wires changed (crossing nets), none lost
+     - as eco-4
+     - not read
+     - eco_route_incremental.rst

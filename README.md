@@ -40,7 +40,9 @@ store proof passing again. The ECO is routed incrementally now: every net that k
 fixed special net for the router, and only the 614 nets that the patch touches and the 660 base nets whose
 M1 or M2 wire crosses a new cell are routed (0 violations in one round, 30 min, 20.5 GB), where the earlier
 stage routed every signal wire again (157 min and 36 GB here). 282 cells added, 0 moved; sign-off's
-`frozen` counts 1,305 rerouted nets, against a new goal of at most 1,400. `signoff run signoff/bira_tile_eco.toml --record` on it
+`frozen` counts 1,305 rerouted nets, against a new goal of at most 1,400. Run again in a scratch folder, the
+route repeated eco-4's wires exactly on all 94,092 wired nets (19.6 min alone on the machine), and no held
+net's wire changed. `signoff run signoff/bira_tile_eco.toml --record` on it
 (from the ECO's source copy): SIGNOFF PASS, 28 passed, with `equiv` and `rtl` proving the routed ECO equal
 to the patched RTL's netlist and to the patched RTL, and `goals` holding 282 added or moved cells (at most
 300) and 1,305 rerouted nets (at most 1,400); not applicable there: `lock` (the source copy has no lock
