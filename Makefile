@@ -100,17 +100,42 @@ scan-shift:
 	  if [ $$status -ne 1 ]; then echo "scan-shift: the cut chain gave exit $$status, expected 1"; exit 1; fi; \
 	  echo "scan-shift: the cut chain fails as it must"
 
+# make signoff's control flow against a stub make on seven planted outcomes. A copy of the script that
+# ignores a failed hand-off, and one that starts the hand-off beside the ECO route, must both fail it.
+.PHONY: signoff-all-test
+signoff-all-test:
+	scripts/signoff_all_test.sh
+	mkdir -p build/signoff_all_test
+	sed 's/ \&\& \[ \$$handoff -eq 0 \]$$//' scripts/signoff_all.sh > build/signoff_all_test/ignores_handoff.sh
+	sed -n '/^# The hand-off views/,/^fi$$/p' scripts/signoff_all.sh > build/signoff_all_test/views.txt
+	awk 'NR==FNR { views = views $$0 "\n"; next } /^# The hand-off views/ { skip = 1 } \
+	  skip && /^fi$$/ && !done { skip = 0; done = 1; next } skip { next } \
+	  /^side base-signoff/ { printf "%s", views } { print }' build/signoff_all_test/views.txt \
+	  scripts/signoff_all.sh > build/signoff_all_test/early_handoff.sh
+	for broken in ignores_handoff early_handoff; do \
+	  if cmp -s scripts/signoff_all.sh build/signoff_all_test/$$broken.sh; then \
+	    echo "signoff-all-test: the $$broken copy was not changed"; exit 1; fi; \
+	  SIGNOFF_ALL=build/signoff_all_test/$$broken.sh scripts/signoff_all_test.sh; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "signoff-all-test: the $$broken copy gave exit $$status, expected 1"; exit 1; fi; \
+	  echo "signoff-all-test: the $$broken copy fails as it must"; \
+	done
+
 # SIGN-OFF
 # Both revisions from a clean checkout to GDS, each with the whole sign-off run and the project's own checks.
 # scripts/signoff_all.sh runs the stages that do not depend on each other side by side, and records each
 # step's wall time and the machine's memory in build/logs. The ECO revision is built and judged even when
 # the base sign-off fails, and either failure fails the target.
+# RELEASE=1 makes the release in the same run: both sign-off runs use the release bars in place of --record
+# (their record check then compares the figures with runs/signoff.csv as committed), and both revisions'
+# hand-off views are written and read back beside the ECO's sign-off run.
+RELEASE ?= 0
+SIGNOFF_BAR := $(if $(filter 1,$(RELEASE)),--release,--record)
 .PHONY: signoff base-signoff
 signoff:
-	MAKE='$(MAKE)' scripts/signoff_all.sh
+	MAKE='$(MAKE)' RELEASE=$(RELEASE) scripts/signoff_all.sh
 
 base-signoff:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) --record
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_BAR)
 	$(MAKE) --no-print-directory scan-shift check-targets fourstate TARGET_ODB=$(RESULTS)/6_final.odb \
 	  SCAN_ODB=$(RESULTS)/6_final.odb
 
@@ -175,7 +200,7 @@ power-grid: power-sources place
 # The flow through placement, its floorplan and scan targets, the early sign-off of the placed design, and the
 # ECO route rounds on planted router outcomes
 .PHONY: ci
-ci: function prove fourstate check-floorplan early check-place-targets eco-rounds-test
+ci: function prove fourstate check-floorplan early check-place-targets eco-rounds-test signoff-all-test
 
 # FUNCTION
 .PHONY: function prove model-test fourstate
@@ -311,7 +336,7 @@ eco-scan-shift:
 # The configuration runs from the ECO's source copy. Its runs/signoff.csv starts as the repository's, and
 # the figures it records come back. Scan shift, SLVT, utilization and four-state follow on the revision
 # (eco-checks); make signoff runs them beside the sign-off run.
-.PHONY: eco-signoff eco-signoff-run eco-checks
+.PHONY: eco-signoff eco-signoff-run eco-checks eco-handoff
 eco-signoff:
 	$(MAKE) --no-print-directory eco-patch
 	$(MAKE) --no-print-directory eco-prove
@@ -322,8 +347,13 @@ eco-signoff:
 eco-signoff-run:
 	mkdir -p $(ECO_SOURCE)/runs
 	cp runs/signoff.csv $(ECO_SOURCE)/runs/signoff.csv
-	cd $(ECO_SOURCE) && signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out ../../signoff/$(DESIGN)_eco --record
+	cd $(ECO_SOURCE) && signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out ../../signoff/$(DESIGN)_eco \
+	  $(SIGNOFF_BAR)
 	cp $(ECO_SOURCE)/runs/signoff.csv runs/signoff.csv
+
+# The ECO revision's hand-off views in build/handoff/$(DESIGN)_eco
+eco-handoff:
+	$(MAKE) --no-print-directory handoff REVISION=$(DESIGN)_eco REVISION_RESULTS=$(ECO_RESULTS)
 
 eco-checks:
 	$(MAKE) --no-print-directory eco-scan-shift

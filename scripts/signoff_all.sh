@@ -4,15 +4,19 @@
 #   synthesis of the base
 #   base layout to GDS                 beside   ECO sources, synthesis, netlist patch and proofs
 #   ECO layout, route and finishing    beside   base sign-off run and the base's own checks
-#   ECO sign-off run                   beside   the ECO's own checks
+#   ECO sign-off run                   beside   the ECO's own checks, and with RELEASE=1 the hand-off views
+#                                               of the base and then of the ECO revision
 # Peak memory stays under the machine's 48 GB: the base detailed route (about 36 GB) runs beside the ECO's
 # synthesis and patch only (a few GB), and a sign-off run (about 19 GB) beside the ECO's route (about 25 GB)
 # or beside light checks, never beside another sign-off run. Every thread count is the Makefile's, fixed.
 # Each step's start, wall time and exit go to build/logs/signoff_steps.txt, the machine's used memory every
 # 30 s to build/logs/memory.txt, and each side job's output to its own log, shown when it ends. Either
 # revision failing fails the whole; the ECO is built and judged even when the base sign-off fails.
+# RELEASE=1 (make signoff RELEASE=1) gives both sign-off runs the release bars and adds the hand-off views;
+# a hand-off that fails fails the whole too.
 set -u -o pipefail
 make_cmd=${MAKE:-make}
+release=${RELEASE:-0}
 logs=build/logs
 mkdir -p "$logs"
 steps=$logs/signoff_steps.txt
@@ -61,6 +65,7 @@ finish() {
 
 base=0
 eco=0
+handoff=0
 
 step base-synth $make_cmd --no-print-directory synth || { echo "signoff_all: base synthesis failed"; exit 1; }
 
@@ -81,11 +86,25 @@ if [ $eco -eq 0 ]; then
 fi
 finish base-signoff $base_pid || base=1
 
+# The hand-off views of the base, and of the ECO revision once it is routed, beside the ECO's sign-off run
+views=""
+if [ "$release" = 1 ]; then
+  if [ $eco -eq 0 ]; then
+    side handoff bash -c "$make_cmd --no-print-directory handoff && $make_cmd --no-print-directory eco-handoff"
+  else
+    side handoff $make_cmd --no-print-directory handoff
+    handoff=1
+  fi
+  views=$side_pid
+fi
 if [ $eco -eq 0 ]; then
   side eco-checks $make_cmd --no-print-directory eco-checks
   checks=$side_pid
   step eco-signoff $make_cmd --no-print-directory eco-signoff-run || eco=1
   finish eco-checks $checks || eco=1
+fi
+if [ -n "$views" ]; then
+  finish handoff $views || handoff=1
 fi
 
 peak=$(sort -k2 -n "$memory" | tail -n 1)
@@ -93,4 +112,7 @@ echo "signoff_all: steps"
 cat "$steps"
 echo "signoff_all: wall time $(( $(date +%s) - start )) s, peak used memory ${peak#* } MB at ${peak%% *}"
 echo "signoff_all: base $([ $base -eq 0 ] && echo passed || echo failed), ECO $([ $eco -eq 0 ] && echo passed || echo failed)"
-[ $base -eq 0 ] && [ $eco -eq 0 ]
+if [ "$release" = 1 ]; then
+  echo "signoff_all: release bars; hand-off views of both revisions $([ $handoff -eq 0 ] && echo written and read back || echo failed)"
+fi
+[ $base -eq 0 ] && [ $eco -eq 0 ] && [ $handoff -eq 0 ]
