@@ -133,7 +133,9 @@ The logs of every session are kept in ``build/handoff/REVISION/logs/``.
 Revisions
 ---------
 
-Both revisions ship, each with its routed database, GDS and the views above, and each with a sign-off record. The base revision is signed off (run route-4, rebuilt unchanged as run route-4b), and its views were built and read back on route-4b. The ECO revision's present layout is run eco-4 (runs/eco_route_incremental.rst): the base routed database with 282 cells added and none moved, the nets that the patch touches and the base nets that cross a new cell routed again, and every other wire the base's. It passes sign-off (SIGNOFF PASS, 28 passed, and 29 passed at ``--release``, with the routed netlist proved equal to the patched RTL), and its views were written and read back from that database (``make handoff REVISION=bira_tile_eco REVISION_RESULTS=build/bira_tile_eco/results/asap7/bira_tile/eco``, into ``build/handoff/bira_tile_eco``). Its timing margins are thinner than the base's: setup +0.2 ps at SS against +18.0, hold +2.0 ps at FF against +2.5 (sign-off, func). Neither revision is yet part of a release run (README).
+Release 1.0 (commit ec3842a) ships both revisions, each with its routed database, GDS and the views above. The release run, release-1, builds both from a clean checkout by ``make signoff RELEASE=1`` and judges each with the sign-off command at the release bars. It has not ended yet, so the figures in this section come from the runs that passed before it: route-4b for the base revision and eco-4 for the ECO revision.
+
+Use the base revision ``bira_tile`` until the ECO's must-repair rule is approved against first-silicon fail maps, because the rule changes which tiles test as repairable. The ECO revision ``bira_tile_eco`` is ready to replace it: footprint, pins, macros, clock tree and power grid are the same in both, so either GDS can be placed without touching the chip's floorplan. Its timing margins are thinner than the base's: setup +0.2 ps at SS against +18.0 ps, and hold +2.0 ps at FF against +2.5 ps (sign-off, ``func``).
 
 .. list-table::
    :header-rows: 1
@@ -148,4 +150,6 @@ Both revisions ship, each with its routed database, GDS and the views above, and
      - 0x0001_0001
      - more than 2 plus the domain's global columns still free
 
-The ECO revision is made from the base routed database with at most 300 cells added or moved. Footprint, pins, macros, clock tree and power grid are the same in both, so either GDS can be placed without touching the chip's floorplan. The base revision is used until the ECO's rule is approved against first-silicon fail maps, because the rule changes which tiles test as repairable. The two report alike for every fail map in which no subarray has more than two must-repair columns, because only a third or later must-repair column in a subarray lowers the free count. Beyond that the ECO revision flags a row as must-repair at fewer fails, so its STATUS.TILE_REPAIRABLE and repair registers can differ from the base revision's for the same fail map. Software tells them apart by the REVISION register.
+The two revisions report alike for every fail map in which no subarray has more than two must-repair columns, because only a third or later must-repair column in a subarray lowers the free count. Beyond that the ECO revision flags a row as must-repair at fewer fails, so its STATUS.TILE_REPAIRABLE and repair registers can differ from the base revision's for the same fail map. Software tells the two apart by the REVISION register. Every other register, field and reset value is the same in both.
+
+The ECO revision is made from the base routed database with at most 300 cells added or moved: 282 cells added (16 flops of the free-column counts and 4 scan-enable buffers among them) and none moved, and only the nets that the patch touches and the base nets whose wire crosses a new cell routed again (1,305 nets, run eco-4). Its scan chains hold the 16 new flops, so chain lengths differ from the base's. ``make signoff RELEASE=1`` writes the views of both revisions, into ``build/handoff/bira_tile`` and ``build/handoff/bira_tile_eco``, and ``make eco-handoff`` writes the ECO's alone.

@@ -287,3 +287,60 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - as eco-4
      - not read
      - eco_route_incremental.rst
+
+Sign-off runs before release 1.0
+--------------------------------
+
+- Route-4 is one ``make signoff`` from a clean checkout of commit 2ea1bbd with an empty build folder. It
+  gave SIGNOFF PASS at ``bira_tile`` with 29 passed, and the own checks passed on its database. The make
+  was held for 97 minutes between the finishing stage and the sign-off run, so that the ECO revision's
+  detailed route could use the machine's memory alone, and its ECO half, with the first ECO patch, was
+  stopped (``route_4.rst``).
+- Eco-1 ended in SIGNOFF FAIL on the REVISION bit, and eco-2 (commit 45bf8b5) in an error, because the ECO
+  sign-off run's ``routing`` check was killed for memory while other runs shared the machine
+  (``eco_layout.rst``).
+- Route-4b rebuilt route-4 by ``make signoff`` in a clean checkout of commit 45bf8b5 on the replacement
+  machine (15 cores at 2.0 GHz, 47 GB), with the same router history and the same 15 recorded figures, and
+  was stopped when its ECO half began. On its database ``--release`` gave SIGNOFF PASS with 30 passed, and
+  ``make handoff`` wrote and read back every view (``route_4.rst``).
+- The ECO route was then rebuilt to route only what the patch touches. Three attempts are recorded in
+  ``eco_route_incremental.rst``: the stock incremental route on the old layout and on the corrected one
+  (both stopped), and the route with every untouched net held as a special net, which routed in one round
+  with 0 violations in 30 minutes and 20.5 GB, against 157 minutes and 36 GB for the full re-route.
+- Eco-4 made the ECO revision on route-4b's database by the make targets of commit f3935d3, not by one
+  ``make signoff``: SIGNOFF PASS with 28 passed at ``--record`` and 29 passed at ``--release``, 282 cells
+  added, 0 moved and 1,305 nets rerouted, and its hand-off views were written and read back. A repeat of
+  its route gave the same wires on all 94,092 wired nets.
+
+Stage times, from the flow's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (threads)
+     - route-4 (first machine)
+     - route-4b and eco-4 (replacement machine)
+   * - synthesis (8)
+     - 4.5 min
+     - 8.5 min
+   * - floorplan, placement, clock trees (8)
+     - 14.3 min
+     - 29.4 min
+   * - global routing (12)
+     - 17.6 min
+     - 27.0 min
+   * - detailed routing (12)
+     - 76.7 min (35.6 GB)
+     - 157.4 min (35.8 GB)
+   * - finishing and GDS (12)
+     - 9.6 min
+     - 10.8 min
+   * - base sign-off run (8 jobs)
+     - about 31 min
+     - 42 min
+   * - ECO layout, incremental route, finishing (12)
+     - not run
+     - 4.2, 30.2 (20.5 GB) and 18.7 min
+   * - ECO sign-off run (8 jobs)
+     - not run
+     - 52 min, beside the ECO's own checks (9.4 min)
