@@ -59,8 +59,10 @@ Known weaknesses
   will name the removed cells alone.
 - ``make signoff`` keeps the machine's memory in bounds by its order of steps. A sign-off run takes about
   9 GB in its own process and up to about 10 GB more in its OpenROAD sessions, so ``scripts/signoff_all.sh``
-  never runs two at once, nor one beside the base detailed route (36 GB). The plan rests on the peaks
-  measured in earlier runs, and a machine with less memory needs the steps in series.
+  never runs two at once, nor one beside the base detailed route (36 GB). In run release-1 the machine's
+  used memory still peaked at 45.5 GB of its 47 GB, when the ECO's detailed route (21.8 GB at its peak)
+  ended beside the base sign-off run, so the plan has little margin. A machine with less memory needs those
+  two steps in series.
 - The ECO's route holds every untouched net as a special net and routes the touched nets and the nets
   that cross a new cell (``runs/eco_route_incremental.rst``). It relies on three fixes for router traps
   found on the way (a special net's regular wire and guides are set aside, special boxes get their

@@ -44,7 +44,7 @@ Clocks
 - In scan shift both clocks run at 100 MHz.
 - Both clock trees start from one point in the east strip. The ``aclk`` pin drives a chain of three
   BUFx2 and three HB4xp67 delay cells ahead of its 112 flops, so that both clocks reach their registers
-  at the same mean insertion delay. In the signed-off base tile (run route-4) the mean arrival at the
+  at the same mean insertion delay. In the base tile of release 1.0 (run release-1) the mean arrival at the
   registers is 276 ps for ``clk`` and 286 ps for ``aclk`` at SS, 211 and 207 ps at TT, and 177 and
   163 ps at FF. The chain scales less than the core tree between corners, which is why ``aclk`` arrives
   14 ps ahead at FF. The chip's clock tree sees two BUFx12 inputs at ``clk`` and one BUFx2 input at
@@ -81,7 +81,7 @@ Scan
 Hand-off views
 --------------
 
-``make handoff`` writes the views of one routed revision into ``build/handoff/REVISION/`` from its ``6_final.odb`` and ``6_final.gds``, so ``make final`` must have run first. The base revision ``bira_tile`` is the default. The ECO revision passes its own name and results folder (``make handoff REVISION=bira_tile_eco REVISION_RESULTS=FOLDER``). None of the views is committed. Every file is named after the cell ``bira_tile``, which both revisions keep.
+``make signoff RELEASE=1`` writes and reads back the views of both revisions, beside the ECO revision's sign-off run. ``make handoff`` writes the views of one routed revision into ``build/handoff/REVISION/`` from its ``6_final.odb`` and ``6_final.gds``, so the revision must have been routed and finished first. The base revision ``bira_tile`` is the default, and ``make eco-handoff`` writes the ECO revision's into ``build/handoff/bira_tile_eco/``. None of the views is committed. Every file is named after the cell ``bira_tile``, which both revisions keep.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,7 @@ The logs of every session are kept in ``build/handoff/REVISION/logs/``.
 Revisions
 ---------
 
-Release 1.0 (commit ec3842a) ships both revisions, each with its routed database, GDS and the views above. The release run, release-1, builds both from a clean checkout by ``make signoff RELEASE=1`` and judges each with the sign-off command at the release bars. It has not ended yet, so the figures in this section come from the runs that passed before it: route-4b for the base revision and eco-4 for the ECO revision.
+Release 1.0 (commit ec3842a) ships both revisions, each with its routed database, GDS and the views above. The release run, release-1, built both from a clean checkout by ``make signoff RELEASE=1``. Both give SIGNOFF PASS at the release bars (30 checks passed for ``bira_tile``, 29 for ``bira_tile_eco``), and the views of both were written and read back. The figures in this section are from release-1.
 
 Use the base revision ``bira_tile`` until the ECO's must-repair rule is approved against first-silicon fail maps, because the rule changes which tiles test as repairable. The ECO revision ``bira_tile_eco`` is ready to replace it: footprint, pins, macros, clock tree and power grid are the same in both, so either GDS can be placed without touching the chip's floorplan. Its timing margins are thinner than the base's: setup +0.2 ps at SS against +18.0 ps, and hold +2.0 ps at FF against +2.5 ps (sign-off, ``func``).
 
@@ -152,4 +152,4 @@ Use the base revision ``bira_tile`` until the ECO's must-repair rule is approved
 
 The two revisions report alike for every fail map in which no subarray has more than two must-repair columns, because only a third or later must-repair column in a subarray lowers the free count. Beyond that the ECO revision flags a row as must-repair at fewer fails, so its STATUS.TILE_REPAIRABLE and repair registers can differ from the base revision's for the same fail map. Software tells the two apart by the REVISION register. Every other register, field and reset value is the same in both.
 
-The ECO revision is made from the base routed database with at most 300 cells added or moved: 282 cells added (16 flops of the free-column counts and 4 scan-enable buffers among them) and none moved, and only the nets that the patch touches and the base nets whose wire crosses a new cell routed again (1,305 nets, run eco-4). Its scan chains hold the 16 new flops, so chain lengths differ from the base's. ``make signoff RELEASE=1`` writes the views of both revisions, into ``build/handoff/bira_tile`` and ``build/handoff/bira_tile_eco``, and ``make eco-handoff`` writes the ECO's alone.
+The ECO revision is made from the base routed database with at most 300 cells added or moved: 282 cells added (16 flops of the free-column counts and 4 scan-enable buffers among them) and none moved, and only the nets that the patch touches and the base nets whose wire crosses a new cell routed again (1,305 nets). Its scan chains hold the 16 new flops, so chain lengths differ from the base's. ``make signoff RELEASE=1`` writes the views of both revisions, into ``build/handoff/bira_tile`` and ``build/handoff/bira_tile_eco``, and ``make eco-handoff`` writes the ECO's alone.

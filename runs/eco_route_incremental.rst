@@ -264,7 +264,8 @@ What was not done
 -----------------
 
 - eco-4 was made by the ECO's make targets in route-4b's build folder, not by one ``make signoff`` from an
-  empty folder; ``scripts/signoff_all.sh`` has not run whole.
+  empty folder. Run release-1 (``release_1_0.rst``) later made the same revision by one ``make signoff
+  RELEASE=1`` from an empty folder, with eco-4's figures.
 - Attempts 1 and 2 were stopped, not run to their end: neither reached a marker pass, so whether the
   stock incremental route converges on this patch, and whether it meets DRT-1231 later, is not known.
 - The DRT-1231 rounds and the marker rounds of ``flow/eco_route_rounds.sh`` never fired in a real route

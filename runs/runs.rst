@@ -287,6 +287,27 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - as eco-4
      - not read
      - eco_route_incremental.rst
+   * - release-1
+     - d1a353a, flow and ``make signoff RELEASE=1`` of ec3842a (release 1.0), clean checkout, empty build
+       folder
+     - GDS of ``bira_tile``; ``--release`` SIGNOFF PASS (30 passed); own checks and hand-off views pass
+     - +18.0 / 0 at SS (sign-off)
+     - +2.5 at FF (sign-off)
+     - 0 after global routing
+     - 0 router violations after 34 iterations; sign-off deck 0
+     - 93,831
+     - 13,376 / 56.2%
+     - release_1_0.rst
+   * - release-1 ECO
+     - the ECO patch made in the same run, on release-1's base database
+     - GDS of ``bira_tile_eco``; ``--release`` SIGNOFF PASS (29 passed); own checks and hand-off views pass
+     - +0.2 / 0 at SS (sign-off)
+     - +2.0 at FF (sign-off)
+     - 0 after incremental global routing
+     - 0 router violations in one round; sign-off deck 0
+     - 282 added (16 flops), 0 moved, 103 removed; 1,305 nets rerouted
+     - 13,399 / 56.3%
+     - release_1_0.rst
 
 Sign-off runs before release 1.0
 --------------------------------
