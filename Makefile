@@ -200,7 +200,7 @@ power-grid: power-sources place
 # The flow through placement, its floorplan and scan targets, the early sign-off of the placed design, and the
 # ECO route rounds on planted router outcomes
 .PHONY: ci
-ci: function prove fourstate check-floorplan early check-place-targets eco-rounds-test signoff-all-test
+ci: function prove fourstate check-floorplan early check-place-targets eco-rounds-test signoff-all-test eco-frozen-test
 
 # FUNCTION
 .PHONY: function prove model-test fourstate
@@ -344,7 +344,35 @@ eco-signoff:
 	$(MAKE) --no-print-directory eco-signoff-run
 	$(MAKE) --no-print-directory eco-checks
 
+# The frozen-layout exceptions of signoff/$(DESIGN)_eco.toml name the cells that the ECO layout stage removed
+# or moved, from its patch and log. eco-frozen writes them, and the sign-off run fails while they differ.
+# eco-frozen-test runs the generator on a small record of its own, and must fail on a wrong count and on a
+# list with one cell left out.
+ECO_FROZEN = python3 scripts/eco_frozen.py --patch $(ECO_PATCH) --log $(ECO_LOGS)/6_1_eco_place.log
+ECO_FROZEN_CASE := python3 scripts/eco_frozen.py --patch tests/cases/eco_frozen/patch.json
+ECO_FROZEN_TEST := build/eco_frozen_test
+
+.PHONY: eco-frozen eco-frozen-test
+eco-frozen: $(ECO_RESULTS)/6_1_eco_grt.odb
+	$(ECO_FROZEN) --config signoff/$(DESIGN)_eco.toml
+
+eco-frozen-test:
+	rm -rf $(ECO_FROZEN_TEST)
+	mkdir -p $(ECO_FROZEN_TEST)
+	cp tests/cases/eco_frozen/config.toml $(ECO_FROZEN_TEST)/config.toml
+	$(ECO_FROZEN_CASE) --log tests/cases/eco_frozen/place.log --config $(ECO_FROZEN_TEST)/config.toml
+	$(ECO_FROZEN_CASE) --log tests/cases/eco_frozen/place.log --config $(ECO_FROZEN_TEST)/config.toml --check
+	sed 's/4 cells removed by the patch/5 cells removed by the patch/' tests/cases/eco_frozen/place.log \
+	  > $(ECO_FROZEN_TEST)/wrong_count.log
+	grep -v '_09053_' $(ECO_FROZEN_TEST)/config.toml > $(ECO_FROZEN_TEST)/left_out.toml
+	if $(ECO_FROZEN_CASE) --log $(ECO_FROZEN_TEST)/wrong_count.log --config $(ECO_FROZEN_TEST)/config.toml --check; then \
+	  echo "eco-frozen-test: the wrong count passed, expected a failure"; exit 1; fi
+	if $(ECO_FROZEN_CASE) --log tests/cases/eco_frozen/place.log --config $(ECO_FROZEN_TEST)/left_out.toml --check; then \
+	  echo "eco-frozen-test: the list with a cell left out passed, expected a failure"; exit 1; fi
+	echo "eco-frozen-test: the wrong count and the short list fail as they must"
+
 eco-signoff-run:
+	$(ECO_FROZEN) --config $(ECO_SOURCE)/signoff/$(DESIGN)_eco.toml --check
 	mkdir -p $(ECO_SOURCE)/runs
 	cp runs/signoff.csv $(ECO_SOURCE)/runs/signoff.csv
 	cd $(ECO_SOURCE) && signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out ../../signoff/$(DESIGN)_eco \
