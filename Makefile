@@ -100,19 +100,19 @@ scan-shift:
 	  if [ $$status -ne 1 ]; then echo "scan-shift: the cut chain gave exit $$status, expected 1"; exit 1; fi; \
 	  echo "scan-shift: the cut chain fails as it must"
 
-# make signoff's control flow against a stub make on seven planted outcomes. A copy of the script that
-# ignores a failed hand-off, and one that starts the hand-off beside the ECO route, must both fail it.
+# make signoff's control flow against a stub make on nine planted outcomes. A copy of the script that
+# ignores a failed hand-off, and one that starts the base sign-off run beside the ECO route as release 1.0
+# did, must both fail it.
 .PHONY: signoff-all-test
 signoff-all-test:
 	scripts/signoff_all_test.sh
 	mkdir -p build/signoff_all_test
 	sed 's/ \&\& \[ \$$handoff -eq 0 \]$$//' scripts/signoff_all.sh > build/signoff_all_test/ignores_handoff.sh
-	sed -n '/^# The hand-off views/,/^fi$$/p' scripts/signoff_all.sh > build/signoff_all_test/views.txt
-	awk 'NR==FNR { views = views $$0 "\n"; next } /^# The hand-off views/ { skip = 1 } \
-	  skip && /^fi$$/ && !done { skip = 0; done = 1; next } skip { next } \
-	  /^side base-signoff/ { printf "%s", views } { print }' build/signoff_all_test/views.txt \
-	  scripts/signoff_all.sh > build/signoff_all_test/early_handoff.sh
-	for broken in ignores_handoff early_handoff; do \
+	grep -E '^(side base-signoff |base_pid=)' scripts/signoff_all.sh > build/signoff_all_test/signoff_lines.txt
+	awk 'NR==FNR { lines = lines $$0 "\n"; next } /^side base-signoff |^base_pid=/ { next } \
+	  /^# The ECO.s placement and route/ { printf "%s", lines } { print }' build/signoff_all_test/signoff_lines.txt \
+	  scripts/signoff_all.sh > build/signoff_all_test/old_overlap.sh
+	for broken in ignores_handoff old_overlap; do \
 	  if cmp -s scripts/signoff_all.sh build/signoff_all_test/$$broken.sh; then \
 	    echo "signoff-all-test: the $$broken copy was not changed"; exit 1; fi; \
 	  SIGNOFF_ALL=build/signoff_all_test/$$broken.sh scripts/signoff_all_test.sh; status=$$?; \
@@ -130,12 +130,18 @@ signoff-all-test:
 # hand-off views are written and read back beside the ECO's sign-off run.
 RELEASE ?= 0
 SIGNOFF_BAR := $(if $(filter 1,$(RELEASE)),--release,--record)
-.PHONY: signoff base-signoff
+.PHONY: signoff base-signoff base-signoff-run base-checks
 signoff:
 	MAKE='$(MAKE)' RELEASE=$(RELEASE) scripts/signoff_all.sh
 
 base-signoff:
+	$(MAKE) --no-print-directory base-signoff-run
+	$(MAKE) --no-print-directory base-checks
+
+base-signoff-run:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_BAR)
+
+base-checks:
 	$(MAKE) --no-print-directory scan-shift check-targets fourstate TARGET_ODB=$(RESULTS)/6_final.odb \
 	  SCAN_ODB=$(RESULTS)/6_final.odb
 

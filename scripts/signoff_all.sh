@@ -3,12 +3,14 @@
 # with the stages that do not depend on each other side by side (make signoff):
 #   synthesis of the base
 #   base layout to GDS                 beside   ECO sources, synthesis, netlist patch and proofs
-#   ECO layout, route and finishing    beside   base sign-off run and the base's own checks
-#   ECO sign-off run                   beside   the ECO's own checks, and with RELEASE=1 the hand-off views
-#                                               of the base and then of the ECO revision
-# Peak memory stays under the machine's 48 GB: the base detailed route (about 36 GB) runs beside the ECO's
-# synthesis and patch only (a few GB), and a sign-off run (about 19 GB) beside the ECO's route (about 25 GB)
-# or beside light checks, never beside another sign-off run. Every thread count is the Makefile's, fixed.
+#   ECO placement and route            beside   the base's own checks, and with RELEASE=1 its hand-off views
+#   base sign-off run                  beside   ECO finishing, the ECO's own checks, and with RELEASE=1 the
+#                                               ECO's hand-off views once the base's are written
+#   ECO sign-off run
+# Peak memory stays at or under 42 GB of the machine's 48: the base detailed route (about 36 GB) runs beside
+# the ECO's synthesis and patch only (a few GB), the ECO's detailed route (about 22 GB) beside light checks
+# only, and a sign-off run (up to about 22 GB) beside the ECO's finishing and light checks, never beside a
+# detailed route or another sign-off run. Every thread count is the Makefile's, fixed.
 # Each step's start, wall time and exit go to build/logs/signoff_steps.txt, the machine's used memory every
 # 30 s to build/logs/memory.txt, and each side job's output to its own log, shown when it ends. Either
 # revision failing fails the whole; the ECO is built and judged even when the base sign-off fails.
@@ -79,32 +81,51 @@ if [ $layout -ne 0 ]; then
   exit 1
 fi
 
-side base-signoff $make_cmd --no-print-directory base-signoff
-base_pid=$side_pid
-if [ $eco -eq 0 ]; then
-  step eco-layout $make_cmd --no-print-directory eco-final || eco=1
-fi
-finish base-signoff $base_pid || base=1
-
-# The hand-off views of the base, and of the ECO revision once it is routed, beside the ECO's sign-off run
+# The ECO's placement and route beside the base's own checks and hand-off views
+side base-checks $make_cmd --no-print-directory base-checks
+base_checks=$side_pid
 views=""
 if [ "$release" = 1 ]; then
-  if [ $eco -eq 0 ]; then
-    side handoff bash -c "$make_cmd --no-print-directory handoff && $make_cmd --no-print-directory eco-handoff"
-  else
-    side handoff $make_cmd --no-print-directory handoff
-    handoff=1
-  fi
+  side handoff $make_cmd --no-print-directory handoff
   views=$side_pid
 fi
 if [ $eco -eq 0 ]; then
-  side eco-checks $make_cmd --no-print-directory eco-checks
-  checks=$side_pid
-  step eco-signoff $make_cmd --no-print-directory eco-signoff-run || eco=1
-  finish eco-checks $checks || eco=1
+  step eco-route $make_cmd --no-print-directory eco-layout || eco=1
 fi
+
+# The base sign-off run once no detailed route is left, beside the ECO's finishing, checks and views
+side base-signoff $make_cmd --no-print-directory base-signoff-run
+base_pid=$side_pid
+if [ $eco -eq 0 ]; then
+  step eco-final $make_cmd --no-print-directory eco-final || eco=1
+fi
+finish base-checks $base_checks || base=1
 if [ -n "$views" ]; then
   finish handoff $views || handoff=1
+fi
+eco_checks=""
+eco_views=""
+if [ $eco -eq 0 ]; then
+  side eco-checks $make_cmd --no-print-directory eco-checks
+  eco_checks=$side_pid
+  if [ "$release" = 1 ] && [ $handoff -eq 0 ]; then
+    side eco-handoff $make_cmd --no-print-directory eco-handoff
+    eco_views=$side_pid
+  fi
+fi
+if [ "$release" = 1 ] && [ -z "$eco_views" ]; then
+  handoff=1
+fi
+finish base-signoff $base_pid || base=1
+
+if [ $eco -eq 0 ]; then
+  step eco-signoff $make_cmd --no-print-directory eco-signoff-run || eco=1
+fi
+if [ -n "$eco_checks" ]; then
+  finish eco-checks $eco_checks || eco=1
+fi
+if [ -n "$eco_views" ]; then
+  finish eco-handoff $eco_views || handoff=1
 fi
 
 peak=$(sort -k2 -n "$memory" | tail -n 1)

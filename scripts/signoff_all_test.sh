@@ -56,24 +56,31 @@ before() { local a b; a=$(at "$1"); b=$(at "$2"); [ -n "$a" ] && [ -n "$b" ] && 
 
 # 1. release, everything passes
 run_case release-pass 1 "" 0
-for t in synth eco-patch eco-prove "final power-sources" base-signoff eco-final handoff eco-handoff \
-         eco-checks eco-signoff-run; do
+for t in synth eco-patch eco-prove "final power-sources" base-checks handoff eco-layout base-signoff-run eco-final \
+         eco-checks eco-handoff eco-signoff-run; do
   expect release-pass "called '$t'" "step '$t' was not called"
 done
-expect release-pass "before 'end final power-sources' 'start base-signoff'" "base sign-off before the layout ended"
-expect release-pass "before 'end final power-sources' 'start eco-final'" "ECO layout before the base layout ended"
-expect release-pass "before 'end eco-prove' 'start eco-final'" "ECO layout before its proof ended"
-expect release-pass "before 'end base-signoff' 'start eco-signoff-run'" "two sign-off runs at once"
-expect release-pass "before 'end eco-final' 'start handoff'" "hand-off beside the ECO route"
+expect release-pass "before 'end final power-sources' 'start eco-layout'" "ECO layout before the base layout ended"
+expect release-pass "before 'end eco-prove' 'start eco-layout'" "ECO layout before its proof ended"
+expect release-pass "before 'end final power-sources' 'start base-checks'" "base checks beside the base route"
+expect release-pass "before 'end final power-sources' 'start handoff'" "base hand-off beside the base route"
+expect release-pass "before 'start base-checks' 'end eco-layout'" "base checks not beside the ECO route"
+expect release-pass "before 'start handoff' 'end eco-layout'" "base hand-off not beside the ECO route"
+expect release-pass "before 'end eco-layout' 'start base-signoff-run'" "base sign-off beside the ECO route"
+expect release-pass "before 'end eco-layout' 'start eco-final'" "ECO finishing before its route ended"
+expect release-pass "before 'start eco-final' 'end base-signoff-run'" "ECO finishing not beside the base sign-off"
+expect release-pass "before 'end eco-final' 'start eco-checks'" "ECO checks before its finishing ended"
+expect release-pass "before 'end eco-final' 'start eco-handoff'" "ECO hand-off before its finishing ended"
 expect release-pass "before 'end handoff' 'start eco-handoff'" "the two hand-offs at once"
-expect release-pass "before 'start handoff' 'end eco-signoff-run'" "hand-off not beside the ECO sign-off run"
+expect release-pass "before 'end base-signoff-run' 'start eco-signoff-run'" "two sign-off runs at once"
 expect release-pass "grep -q 'hand-off views of both revisions written and read back' '$work/release-pass/out'" \
   "no hand-off line in the summary"
 
 # 2. no release: the same steps without hand-off
 run_case record-pass 0 "" 0
 expect record-pass "! called handoff && ! called eco-handoff" "hand-off called without RELEASE=1"
-expect record-pass "called eco-signoff-run" "ECO sign-off not called"
+expect record-pass "called eco-signoff-run && called base-signoff-run && called base-checks" "a sign-off step not called"
+expect record-pass "before 'end eco-layout' 'start base-signoff-run'" "base sign-off beside the ECO route"
 
 # 3. the ECO hand-off fails: the release fails
 run_case eco-handoff-fails 1 "eco-handoff" 1
@@ -81,23 +88,34 @@ run_case eco-handoff-fails 1 "eco-handoff" 1
 # 4. the base hand-off fails: the release fails, and the ECO hand-off is not made
 run_case base-handoff-fails 1 "handoff" 1
 expect base-handoff-fails "! called eco-handoff" "ECO hand-off called after the base hand-off failed"
+expect base-handoff-fails "called eco-signoff-run" "ECO sign-off not called after the base hand-off failed"
 
 # 5. the base sign-off fails: the ECO revision is still judged, and the whole fails
-run_case base-signoff-fails 1 "base-signoff" 1
+run_case base-signoff-fails 1 "base-signoff-run" 1
 expect base-signoff-fails "called eco-signoff-run" "ECO sign-off not called after the base failed"
 
-# 6. the ECO layout fails: no ECO sign-off or hand-off, the base hand-off still made, the whole fails
+# 6. the base's own checks fail: the ECO revision is still judged, and the whole fails
+run_case base-checks-fail 1 "base-checks" 1
+expect base-checks-fail "called eco-signoff-run && called base-signoff-run" "sign-off not called after the base checks failed"
+
+# 7. the ECO route fails: no ECO finishing, sign-off or hand-off; the base is judged; the whole fails
+run_case eco-route-fails 1 "eco-layout" 1
+expect eco-route-fails "! called eco-final && ! called eco-signoff-run && ! called eco-handoff" \
+  "ECO steps called after its route failed"
+expect eco-route-fails "called base-signoff-run && called handoff" "base steps not called after the ECO route failed"
+
+# 8. the ECO finishing fails: no ECO sign-off or hand-off, the base hand-off still made, the whole fails
 run_case eco-final-fails 1 "eco-final" 1
 expect eco-final-fails "! called eco-signoff-run && ! called eco-handoff" "ECO steps called after its layout failed"
-expect eco-final-fails "called handoff" "base hand-off not made after the ECO layout failed"
+expect eco-final-fails "called handoff && called base-signoff-run" "base steps not called after the ECO layout failed"
 
-# 7. the base layout fails: nothing after it, the whole fails
+# 9. the base layout fails: nothing after it, the whole fails
 run_case base-layout-fails 1 "power-sources" 1
-expect base-layout-fails "! called base-signoff && ! called eco-final && ! called handoff" \
+expect base-layout-fails "! called base-signoff-run && ! called eco-layout && ! called handoff && ! called base-checks" \
   "steps called after the base layout failed"
 
 if [ $failures -ne 0 ]; then
   echo "signoff_all_test: $failures failures"
   exit 1
 fi
-echo "signoff_all_test: 7 planted outcomes as expected"
+echo "signoff_all_test: 9 planted outcomes as expected"
