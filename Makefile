@@ -77,11 +77,11 @@ check-targets:
 	echo "check-targets: both self-tests fail as they must"
 
 # ECO GUARDS
-# The routed-database ECO of the finishing stage must fail with a cell moved and with a wire lost; the
-# stage is then run again without a fault.
+# The routed-database ECO of the finishing stage must fail with a cell moved, a cell added, a cell given
+# another size and a wire lost; the stage is then run again without a fault.
 .PHONY: eco-guard-test
 eco-guard-test: route
-	for fault in move wire; do \
+	for fault in move count twin wire; do \
 	  if BIRA_ECO_FAULT=$$fault $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-6_1_fill; then \
 	    echo "eco-guard-test: fault $$fault passed, expected a failure"; exit 1; fi; \
 	  echo "eco-guard-test: fault $$fault fails as it must"; \

@@ -16,10 +16,10 @@ source /opt/signoff/sdc.tcl
 file delete $::env(RESULTS_DIR)/6_1_fill.odb
 
 # BIRA_ECO_FAULT plants a fault for the guards' own test (make eco-guard-test): 'move' shifts one cell by
-# a site after the repair, 'wire' takes the wire off one swapped cell's net after the swaps. A normal run
-# leaves it unset.
+# a site after the repair, 'count' adds a buffer, 'twin' gives one inverter another drive strength, and
+# 'wire' takes the wire off one swapped cell's net after the swaps. A normal run leaves it unset.
 set eco_fault [expr { [info exists ::env(BIRA_ECO_FAULT)] ? $::env(BIRA_ECO_FAULT) : "" }]
-if { $eco_fault ni {"" move wire} } {
+if { $eco_fault ni {"" move count twin wire} } {
   error "eco: unknown BIRA_ECO_FAULT '$eco_fault'"
 }
 
@@ -70,6 +70,19 @@ if { $eco_fault eq "move" } {
   lassign [$inst getLocation] x y
   $inst setLocation [expr { $x + 54 }] $y
   puts "eco: fault 'move' planted on [$inst getName]"
+}
+if { $eco_fault eq "count" } {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eco_fault_buffer]
+  puts "eco: fault 'count' planted as [$inst getName]"
+}
+if { $eco_fault eq "twin" } {
+  foreach inst [$block getInsts] {
+    if { [regexp {^INVx1_ASAP7_75t_S?L$} [[$inst getMaster] getName]] } {
+      $inst swapMaster [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
+      puts "eco: fault 'twin' planted on [$inst getName]"
+      break
+    }
+  }
 }
 set after [::bira_eco_state $block]
 ::bira_eco_report after
