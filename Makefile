@@ -203,18 +203,24 @@ power-grid: power-sources place
 	  | tee $(REPORTS)/power_grid_place.rpt
 
 # CI
-# The flow through placement, its floorplan and scan targets, the early sign-off of the placed design, and the
-# ECO route rounds on planted router outcomes
+# The flow through placement with its floorplan and target checks and the early sign-off of the placed
+# design, the function checks, the store proof, the four-state runs, and the tests of the ECO route rounds,
+# of make signoff's order (signoff-all-test) and of the frozen-layout generator (eco-frozen-test).
+# scripts/ci.sh runs them in three lanes side by side and writes each step's wall time to build/logs.
 .PHONY: ci
-ci: function prove fourstate check-floorplan early check-place-targets eco-rounds-test signoff-all-test eco-frozen-test
+ci:
+	MAKE='$(MAKE)' scripts/ci.sh
 
 # FUNCTION
 .PHONY: function prove model-test fourstate
 model-test:
 	python3 model/test_model.py
 
+# Six jobs, beside the flow's eight threads in make ci
+FUNCTION_JOBS := 6
+
 function: model-test
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The four-state run must pass on the shipped RTL and fail on the AXI slave without its response reset.
 fourstate:
