@@ -24,13 +24,15 @@ Own checks
    * - ``scripts/check_utilization.tcl``: 50% starting utilization, 1.6:1 core
      - the floorplan's core made 4% taller in memory, in every CI run
    * - ``flow/eco_route.tcl`` guards: no cell moved, added or removed, every change a Vt twin, no wire lost
-     - ``make eco-guard-test``: one cell shifted by a site after the repair, and one swapped cell's wire taken off after the swaps (run by hand once; the stage then runs again clean)
+     - ``make eco-guard-test``: one cell shifted by a site after the repair, and one swapped cell's wire taken off after the swaps (run by hand once; the stage then runs again clean); a buffer added after the repair (``BIRA_ECO_FAULT=count``) and one INVx1 given the INVx2 SLVT master (``BIRA_ECO_FAULT=twin``), each run once by hand as ``make orfs-do-6_1_fill`` on a copy of release-1's base ``5_route.odb``
    * - ``flow/eco_route_rounds.sh``: DRT-1231 and marker rounds, bounded, no net taken up twice
      - ``make eco-rounds-test``, five planted router outcomes against a stub, in every CI run; the test itself fails with the wrapper's repeat guard taken out (run by hand once)
    * - ``flow/eco_functional.tcl``: the base cells' SLVT swaps take no wire off
      - ``ECO_SWAP_FAULT=1`` on the layout stage takes the wire off one swapped cell's output net after the swaps: the stage stops with "the swaps took the wires off 1 nets" (run by hand once, into a scratch folder); it held in eco-route-2 and eco-4 (614 nets without a wire before and after)
    * - ``scripts/signoff_all.sh``: the order of ``make signoff``'s steps, which run side by side, and the exit when a step fails
-     - ``make signoff-all-test``, seven planted outcomes against a stub make, in every CI run; a copy of the script that ignores a failed hand-off and one that starts the hand-off beside the ECO route both fail it, in every CI run
+     - ``make signoff-all-test``, nine planted outcomes against a stub make, in every CI run; a copy of the script that ignores a failed hand-off and one that starts the base sign-off run beside the ECO route, as release 1.0 did, both fail it, in every CI run
+   * - ``scripts/eco_frozen.py``: the ECO sign-off's frozen-layout exceptions equal the ECO layout stage's record of removed, swept and moved cells
+     - ``make eco-frozen-test``, on the small record in ``tests/cases/eco_frozen``: a log whose removed count is one too high and a list with one cell left out, in every CI run
    * - ``scripts/scan_shift.sh``: a pattern through every stage of all 16 chains of the database
      - one scan link cut at run time (``SCAN_FAULT=break:5:400``), in every ``make signoff``; a swapped pair and an added inverter were also caught once by hand
    * - ``scripts/check_handoff.tcl``: the views of ``make handoff`` read back; clock-to-output falls from SS to TT to FF, the abstract's pins are the netlist's ports, every loaded net has parasitics, the SDCs match the netlist, every cell's supply is connected
@@ -52,17 +54,17 @@ Known weaknesses
 - The worst data slew is 315.5 ps at SS (route-4), 4.5 ps under the limit, on a repair register input.
 - Each SRAM clock pin has a leaf buffer of its own since route-4. The slowest clock pins (53.2 ps at TT)
   are global-row registers of domain 0, spread over the four subarrays of the domain.
-- The ECO configuration's ``[frozen]`` exception ``g_domain*.u_domain/u_fail_store/_*_`` exempts every
-  synthesis-named cell of the four fail stores from sign-off's placement comparison, not only the 103 cells
-  that the patch removes. The figure of 0 moved cells therefore rests on the ECO layout stage's own
-  comparison of every base cell's place (``flow/eco_functional.tcl``), not on sign-off's. A later release
-  will name the removed cells alone.
+- The ECO configuration's ``[frozen]`` exceptions name the 103 cells that the ECO layout stage removed,
+  store by store, and the new flops by their name pattern. They are generated from the stage's patch and
+  log, so a change of the patch or the stage needs ``make eco-frozen`` and a commit, and
+  ``eco-signoff-run`` stops until then. On release-1's ECO database sign-off's comparison passed with
+  0 moved cells and every listed name matching a removed cell (run frozen-1).
 - ``make signoff`` keeps the machine's memory in bounds by its order of steps. A sign-off run takes about
-  9 GB in its own process and up to about 10 GB more in its OpenROAD sessions, so ``scripts/signoff_all.sh``
-  never runs two at once, nor one beside the base detailed route (36 GB). In run release-1 the machine's
-  used memory still peaked at 45.5 GB of its 47 GB, when the ECO's detailed route (21.8 GB at its peak)
-  ended beside the base sign-off run, so the plan has little margin. A machine with less memory needs those
-  two steps in series.
+  9 GB in its own process and up to about 13 GB more in its OpenROAD sessions, so ``scripts/signoff_all.sh``
+  never runs two at once, nor one beside a detailed route (36 GB for the base, 21.8 GB for the ECO). In
+  run release-1 the ECO route still ran beside the base sign-off run, and the machine's used memory peaked
+  at 45.5 GB of its 47 GB. The order since then puts the base sign-off after the ECO route. Its peak is
+  not measured yet, and from release-1's memory log it should stay near the 34 GB of the base route.
 - The ECO's route holds every untouched net as a special net and routes the touched nets and the nets
   that cross a new cell (``runs/eco_route_incremental.rst``). It relies on three fixes for router traps
   found on the way (a special net's regular wire and guides are set aside, special boxes get their
@@ -70,8 +72,7 @@ Known weaknesses
   the 30). The stock incremental route was stopped in both tries, so its convergence on this patch is
   not known. ``flow/eco_incremental_trial.tcl`` is the earliest trial outside the flow
   (``runs/eco_route_trial.rst``). The threshold-voltage ECO's guards fail on the planted faults of
-  ``make eco-guard-test`` (a moved cell, a lost wire); the instance-count and Vt-twin guards have no planted
-  fault yet.
+  ``make eco-guard-test`` (a moved cell, an added cell, a cell that is no Vt twin, a lost wire).
 - The ECO netlist patch (``scripts/eco_patch.py``) adds 276 cells, 16 of them flops, against the
   specification's estimate of 136. Its net matching is by simulation, each store's patch is proved
   against the ECO-synthesized store it was cut from, and sign-off's ``equiv`` proves the patched netlist
