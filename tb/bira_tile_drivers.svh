@@ -422,6 +422,11 @@
   logic [31:0] fault_words [2049];
   logic [31:0] expect_words [EXPECT_WORDS];
 
+  // REVISION must read the base revision's value (Lauenburg-BIRA tile interface, section REVISION)
+  function automatic logic [31:0] expected_revision();
+    return 32'h0001_0000;
+  endfunction
+
   task automatic load_case(string name);
     int count;
     for (int word = 0; word < 2049; word++)

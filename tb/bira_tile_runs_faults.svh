@@ -94,6 +94,9 @@
       wait_test(status, 40000);
       read_register(TEST_CYCLES_ADDRESS, test_cycles);
       compare_expected(names[number]);
+      // The cases were written for one revision, and REVISION must give that revision's value after
+      // every test.
+      expect_register(REVISION_ADDRESS, expected_revision(), $sformatf("case %s", names[number]));
 
       // A domain that holds entries and did not overflow is analyzed entry by entry, which takes more
       // than a hundred cycles, so back-to-back STATUS polls must see ANALYZING.
@@ -116,6 +119,7 @@
                domain_bits(compared_status[11:8]));
     end
     check(analyzed_cases >= names.size() / 2, $sformatf("only %0d cases held stored fails", analyzed_cases));
+    $display("faults: REVISION read %08h after each of the %0d cases", expected_revision(), names.size());
     clear_faults();
   endtask
 

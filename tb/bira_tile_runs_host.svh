@@ -53,7 +53,7 @@
     int same_edge;
     watchdog_cycles = 40000;
     reset_tile();
-    expect_register(REVISION_ADDRESS, 32'h0001_0000, "base revision");
+    expect_register(REVISION_ADDRESS, expected_revision(), "revision");
     expect_register(STATUS_ADDRESS, 32'h0, "idle after reset");
     expect_register(CTRL_ADDRESS, 32'h0, "idle after reset");
 
@@ -256,7 +256,7 @@
     axi_bready = 1'b0;
     axi_rready = 1'b0;
     check(responses == 2 && write_response[0] == OKAY && write_response[1] == OKAY, "held writes not both answered with OKAY");
-    check(read_responses == 2 && read_data[0] == register_model[1 + 13] && read_data[1] == 32'h0001_0000 && read_response[0] == OKAY && read_response[1] == OKAY,
+    check(read_responses == 2 && read_data[0] == register_model[1 + 13] && read_data[1] == expected_revision() && read_response[0] == OKAY && read_response[1] == OKAY,
           $sformatf("held reads returned %08h and %08h", read_data[0], read_data[1]));
     expect_register(local_row_address(10), 32'h0000_010A, "first of two writes");
     expect_register(local_row_address(11), 32'h0000_010B, "second of two writes");

@@ -137,7 +137,7 @@
         axi_align();
         aresetn = 1'b0;
         clock_cycles(RESET_CYCLES);
-        release_with_read(1'b0, REVISION_ADDRESS, 32'h0001_0000, "AXI reset in mid-traffic");
+        release_with_read(1'b0, REVISION_ADDRESS, expected_revision(), "AXI reset in mid-traffic");
         clock_cycles(40);
         traffic_running = 1'b0;
       end
@@ -244,7 +244,7 @@
     join
     clock_cycles(RESET_CYCLES);
     axi_abort = 1'b0;
-    release_with_read(1'b0, REVISION_ADDRESS, 32'h0001_0000, "AXI reset during a test");
+    release_with_read(1'b0, REVISION_ADDRESS, expected_revision(), "AXI reset during a test");
   endtask
 
   // Half a write, a whole write waiting in B and a read waiting in R, each cut by an AXI reset.
@@ -281,7 +281,7 @@
       join
       clock_cycles(RESET_CYCLES);
       axi_abort = 1'b0;
-      release_with_read(1'b0, REVISION_ADDRESS, 32'h0001_0000, $sformatf("AXI reset in handshake %0d", variant));
+      release_with_read(1'b0, REVISION_ADDRESS, expected_revision(), $sformatf("AXI reset in handshake %0d", variant));
 
       // A half left behind would pair with the next write's other half.
       job = write_job(local_row_address(12), 32'h0000_0120 | 32'(variant), 4'hF);
