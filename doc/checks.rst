@@ -31,6 +31,8 @@ Own checks
      - ``ECO_SWAP_FAULT=1`` on the layout stage takes the wire off one swapped cell's output net after the swaps: the stage stops with "the swaps took the wires off 1 nets" (run by hand once, into a scratch folder); it held in eco-route-2 and eco-4 (614 nets without a wire before and after)
    * - ``scripts/signoff_all.sh``: the order of ``make signoff``'s steps, which run side by side, and the exit when a step fails
      - ``make signoff-all-test``, nine planted outcomes against a stub make, in every CI run; a copy of the script that ignores a failed hand-off and one that starts the base sign-off run beside the ECO route, as release 1.0 did, both fail it, in every CI run
+   * - ``scripts/gate_mutant_ports.sh``: an inverted clock gate's mutant compared with the tile at every output port, in every main bench run
+     - the march engine's gate inverted (``scripts/gate_mutant_ports.sh rtl/bira_tile.sv u_march_clock_gate``): exit 1, 8 runs differ (run gate-ports-0, by hand once)
    * - ``scripts/eco_frozen.py``: the ECO sign-off's frozen-layout exceptions equal the ECO layout stage's record of removed, swept and moved cells
      - ``make eco-frozen-test``, on the small record in ``tests/cases/eco_frozen``: a log whose removed count is one too high and a list with one cell left out, in every CI run
    * - ``scripts/scan_shift.sh``: a pattern through every stage of all 16 chains of the database
@@ -84,13 +86,20 @@ Known weaknesses
   passed (22 of 22) in a scratch configuration.
 - The channels are 15 um wide against about 19 um of their own logic, and the middle column 47 um against
   about 60 um, so both run dense.
-- The sign-off draw's mutants are all caught (30 of 30 and 20 of 20). The last survivor, the fail
-  store's clock gate with its clock input inverted, only moves the store's updates by half a cycle and
-  cannot be seen at the ports in zero-delay simulation. The clock gate probe of the probe bench catches
-  it. The probe bench does not count at a release, where the draw stands at 29 of 30 (96.7%). The cases
-  ``late_entries`` and ``full_dependents`` were added for four others (a refused fail behind the 24th
-  leading entry, a row at its limit in the tenth entry, analyzer table positions 4 and 5, a full
-  dependent store).
+- The sign-off draw's mutants are all caught with the probe bench (30 of 30 and 20 of 20), and at
+  ``--release``, where only the main bench counts, the draw is 29 of 30. The survivor is the fail store's
+  clock gate with its clock input inverted. The store's flops then update at the falling edge, half a cycle
+  early, with the same data and enable, and every reader of the store samples it at a rising edge that the
+  store's write no longer meets in the same cycle; the outputs stay those of the unchanged tile. Two ways
+  were tried. ``scripts/gate_mutant_ports.sh`` builds the main bench with this mutant and without it and
+  prints every output port a quarter period after each clk edge: in all 11 runs the 1,008,883 samples of
+  each copy are equal (run gate-ports-1), while the march engine's gate inverted in the same way differs in
+  8 of the 11 runs (run gate-ports-0). A check bound to the gate cell in the main bench, which caught it in
+  the probe bench, is refused by sign-off's design check (``bench/inside``: the main bench may not reach
+  inside the design; run gate-bench-1). No test of the main bench can therefore see it in zero-delay
+  simulation, and the draw stays 29 of 30 (96.7%) at the release bars. The cases ``late_entries`` and
+  ``full_dependents`` were added for four others (a refused fail behind the 24th leading entry, a row at its
+  limit in the tenth entry, analyzer table positions 4 and 5, a full dependent store).
 - The probe bench (``tb/bira_tile_probe_tb.sv``, ``tb/bira_tile_probes.sv``) binds a store mirror into
   each domain, forces stuck bits onto spare-row flops and presets TEST_CYCLES, all through the RTL
   hierarchy. Sign-off runs it only in the coverage and mutant checks. The mutant check simulates a
@@ -103,7 +112,9 @@ Known weaknesses
   cycles, far below the 16,777,215 at which the 24-bit count saturates. The probe bench's test_cycles run
   presets the count near its top during a test instead.
 - The faults run polls STATUS back to back and requires ANALYZING in every case whose stores hold fails.
-  The ECO revision field is still not exercised.
+  It also reads REVISION after every case and checks the revision's own value: 0x0001_0000 in the base,
+  and in the ECO the value that the ECO model writes into ``tests/cases/revision.hex`` (0x0001_0001). With
+  the base value in the ECO's file, its faults, resets and axi runs failed (run rev-0).
 - The global-sparse flag depends on the order in which fails arrive. A single fail followed by a row line
   entry on the same row of another subarray leaves both without the flag, so the single fail takes a spare
   of its own (case ``global_sparse_line_entry``, domains 0 and 3).

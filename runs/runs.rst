@@ -365,3 +365,70 @@ Stage times, from the flow's logs:
    * - ECO sign-off run (8 jobs)
      - not run
      - 52 min, beside the ECO's own checks (9.4 min)
+
+Checks for release 1.0.1
+------------------------
+
+Each was run from the commit named, on the 15-core machine, with the thread or job count given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What was run
+     - Result
+   * - frozen-0
+     - 566d726, on release-1's databases
+     - ``signoff run signoff/bira_tile_eco.toml --only frozen``, only the new flops excepted (8 jobs)
+     - FAIL as it must: the 103 removed cells as placement changes, 340 s
+   * - frozen-1
+     - 566d726, on release-1's databases
+     - the same with the generated exceptions
+     - PASS, 11 of 11, 280 s; 282 added, 103 removed, 109 resized, 0 moved, 1,305 nets rerouted
+   * - guard-count, guard-twin
+     - d484b88
+     - ``BIRA_ECO_FAULT=count`` and ``=twin make orfs-do-6_1_fill`` on a copy of release-1's base ``5_route.odb`` (8 threads)
+     - each stopped, with "instance count changed from 216289 to 216290" and "_1556_ changed from INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_SL, not to a twin"
+   * - gate-bench-1
+     - 67c2aeb with a scratch change
+     - a clock gate check bound to ``ICGx1_ASAP7_75t_L`` in the main bench, ``--only design,bench`` (6 jobs)
+     - design FAIL: ``bench/inside``, the main bench may not reach inside the design; the bench itself passed 15 of 15
+   * - gate-ports-1
+     - 641bb63
+     - ``scripts/gate_mutant_ports.sh`` (fail store gate of ``bira_domain`` with its clock inverted, 3 jobs each copy)
+     - exit 0: all 11 bench runs, 1,008,883 port samples in each copy, none differs; 74 s
+   * - gate-ports-0
+     - 641bb63
+     - ``scripts/gate_mutant_ports.sh rtl/bira_tile.sv u_march_clock_gate``, the script's bad input
+     - exit 1 as it must: 8 of the 11 runs differ at the ports
+   * - rev-1
+     - 641bb63
+     - ECO source folder (``make eco-src``), ``signoff run signoff/bira_tile_eco.toml --only design,bench`` (6 jobs)
+     - PASS, bench 15 of 15; the faults run read 0x0001_0001 after each of the 22 cases
+   * - rev-0
+     - 641bb63
+     - the same with 00010000 in the ECO's ``tests/cases/revision.hex``
+     - bench FAIL as it must: faults (22 errors, one per case), resets and axi runs
+   * - ci-1
+     - 641bb63
+     - ``.ci/run`` in a fresh clone, ``build/`` linked to an empty folder under /var/cache, empty HOME, nothing else running
+     - every check passed, exit 0, 12 min 16 s wall (``ci: wall time 736 s``), peak resident 1.9 GB
+
+Steps of ci-1, from ``build/logs/ci_steps.txt`` (three lanes side by side from 15:31:22):
+
+.. code-block:: text
+
+   prove                start 15:31:22  wall    96 s  exit 0
+   fourstate            start 15:32:58  wall     2 s  exit 0
+   eco-rounds-test      start 15:33:00  wall     0 s  exit 0
+   signoff-all-test     start 15:33:00  wall    46 s  exit 0
+   eco-frozen-test      start 15:33:46  wall     0 s  exit 0
+   function             start 15:31:22  wall   221 s  exit 0
+   place                start 15:31:22  wall   652 s  exit 0
+   place-checks         start 15:42:14  wall    27 s  exit 0
+   early                start 15:42:14  wall    84 s  exit 0
+
+The function lane is the sign-off command's lock (not applicable: no locked limits beside the clone),
+design, bench, coverage and mutant checks; ``place`` is synthesis and the flow through placement, and holds
+the wall time.
