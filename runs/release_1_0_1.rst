@@ -17,6 +17,11 @@ Changes since release 1.0
   finishing, own checks and hand-off views, and the ECO sign-off run last.
 - ``make ci`` runs its checks in three lanes side by side (``scripts/ci.sh``).
 - The threshold-voltage ECO's instance-count and Vt-twin guards have planted faults.
+- The faults run reads REVISION after every case against the revision's own value (runs rev-1, rev-0).
+- The main bench's survivor at the release bars, the fail store's gate with its clock inverted, is shown
+  to change no output port (``scripts/gate_mutant_ports.sh``, runs gate-ports-1 and gate-ports-0); the
+  draw at ``--release`` stays 29 of 30 (``doc/checks.rst``).
+- ``.ci/run`` in a fresh clone took 12 min 16 s (run ci-1).
 
 Checks on release-1's databases
 -------------------------------
