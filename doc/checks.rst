@@ -65,8 +65,10 @@ Known weaknesses
   9 GB in its own process and up to about 13 GB more in its OpenROAD sessions, so ``scripts/signoff_all.sh``
   never runs two at once, nor one beside a detailed route (36 GB for the base, 21.8 GB for the ECO). In
   run release-1 the ECO route still ran beside the base sign-off run, and the machine's used memory peaked
-  at 45.5 GB of its 47 GB. The order since then puts the base sign-off after the ECO route. Its peak is
-  not measured yet, and from release-1's memory log it should stay near the 34 GB of the base route.
+  at 45.5 GB of its 47 GB. The order since then puts the base sign-off after the ECO route. In run
+  release-1.0.1 the peak was 35.0 GB, during the base detailed route, and at most 24.8 GB after it. The
+  bound rests on the order of steps alone: nothing stops a step that takes more memory than these runs
+  did, and a machine with less memory free than the base detailed route's 35 GB would run short.
 - The ECO's route holds every untouched net as a special net and routes the touched nets and the nets
   that cross a new cell (``runs/eco_route_incremental.rst``). It relies on three fixes for router traps
   found on the way (a special net's regular wire and guides are set aside, special boxes get their

@@ -135,6 +135,8 @@ Revisions
 
 Release 1.0 (commit ec3842a) ships both revisions, each with its routed database, GDS and the views above. The release run, release-1, built both from a clean checkout by ``make signoff RELEASE=1``. Both give SIGNOFF PASS at the release bars (30 checks passed for ``bira_tile``, 29 for ``bira_tile_eco``), and the views of both were written and read back. The figures in this section are from release-1.
 
+Release 1.0.1 (commit c8017dc) ships the same two layouts: its release run, release-1.0.1, built both again from a clean checkout by ``make signoff RELEASE=1``, and both revisions' ``6_final.def`` are byte for byte release-1's. Both give SIGNOFF PASS at the release bars with the same counts, and every hand-off view was written and read back with release-1's figures (``runs/release_1_0_1.rst``). It changes how the ECO is judged (its frozen comparison names each removed cell) and how both are built, not what is handed off.
+
 Use the base revision ``bira_tile`` until the ECO's must-repair rule is approved against first-silicon fail maps, because the rule changes which tiles test as repairable. The ECO revision ``bira_tile_eco`` is ready to replace it: footprint, pins, macros, clock tree and power grid are the same in both, so either GDS can be placed without touching the chip's floorplan. Its timing margins are thinner than the base's: setup +0.2 ps at SS against +18.0 ps, and hold +2.0 ps at FF against +2.5 ps (sign-off, ``func``).
 
 .. list-table::

@@ -308,6 +308,29 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - 282 added (16 flops), 0 moved, 103 removed; 1,305 nets rerouted
      - 13,399 / 56.3%
      - release_1_0.rst
+   * - release-1.0.1
+     - ``make signoff RELEASE=1`` of c8017dc (release 1.0.1), clean checkout, empty build folder, on the
+       faster machine (AMD EPYC)
+     - GDS of ``bira_tile``, ``6_final.def`` byte for byte release-1's; ``--release`` SIGNOFF PASS (30
+       passed); own checks and hand-off views pass
+     - +18.0 / 0 at SS (sign-off)
+     - +2.5 at FF (sign-off)
+     - 0 after global routing
+     - 0 router violations after 34 iterations; sign-off deck 0
+     - 93,831
+     - 13,376 / 56.2%
+     - release_1_0_1.rst
+   * - release-1.0.1 ECO
+     - the ECO patch made in the same run, on release-1.0.1's base database
+     - GDS of ``bira_tile_eco``, ``6_final.def`` byte for byte release-1's; ``--release`` SIGNOFF PASS (29
+       passed), frozen 11 of 11 with the narrowed exceptions; own checks and hand-off views pass
+     - +0.2 / 0 at SS (sign-off)
+     - +2.0 at FF (sign-off)
+     - not read in this run
+     - 0 router violations in one round; sign-off deck 0
+     - 282 added (16 flops), 0 moved, 103 removed; 1,305 nets rerouted
+     - 13,399 / 56.3%
+     - release_1_0_1.rst
 
 Sign-off runs before release 1.0
 --------------------------------
