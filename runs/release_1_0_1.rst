@@ -334,3 +334,6 @@ What failed or went unchecked
 - The mutant draw at ``--release`` is 29 of 30; the survivor and its reason are in ``doc/checks.rst``.
 - The lock is not compared in the ECO's sign-off run, because the ECO's source copy has no lock beside it.
 - The hand-off SDC's reference pins in ``shift`` mode and at TT and FF were not looked at.
+- After the run, ``make eco-guard-test`` passed as a whole on a copy of the run's base build folder (run
+  guard-1 in ``runs.rst``): each of its four faults stopped the finishing stage, and the clean stage after
+  them gave the base's ``6_final.def`` and ``6_final.v`` byte for byte again.

@@ -433,6 +433,10 @@ Each was run from the commit named, on the 15-core machine, with the thread or j
      - 641bb63
      - the same with 00010000 in the ECO's ``tests/cases/revision.hex``
      - bench FAIL as it must: faults (22 errors, one per case), resets and axi runs
+   * - guard-1
+     - c8017dc, on a copy of release-1.0.1's base build folder through the detailed route
+     - ``make eco-guard-test`` as a whole (12 threads for routing and finishing), after the release run, beside the layout picture's rendering in its first minute
+     - exit 0 in 1,191 s: the faults move, count, twin and wire each stopped the finishing stage ("_1556_ moved", "the instance count changed from 216289 to 216290", "_1556_ changed from INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_SL, not to a twin", "93913 nets had wires before the swaps and 93912 after"), and the clean stage after them gave the base ``6_final.def`` and ``6_final.v`` byte for byte release-1.0.1's
    * - ci-1
      - 641bb63
      - ``.ci/run`` in a fresh clone, ``build/`` linked to an empty folder under /var/cache, empty HOME, nothing else running
