@@ -103,8 +103,9 @@ or a resume.
 An earlier start of the same make, in a clean checkout of the same commit on the previous machine (15 cores
 at 2.0 GHz), had finished the base layout (base-synth 295 s, eco-prepare 2,791 s, base-layout 11,074 s,
 base-checks 350 s, each with exit 0, and the same base ``6_final.def`` as below) when that machine was
-replaced during its ECO route, at about 20:46. Its build folder went with the machine, so run
-release-1.0.1 is a new run from an empty folder and owes nothing to the first start.
+replaced, at about 20:46; how far its ECO route and the steps after it had come was not recorded. Its
+build folder went with the machine, so run release-1.0.1 is a new run from an empty folder and owes
+nothing to the first start.
 
 Steps
 -----

@@ -40,13 +40,13 @@ release-1's. It changes how the layouts are judged and built:
   `make signoff-all-test`); the release run's memory peaked at 35.0 GB, under the 42 GB goal, and stayed
   at or under 24.8 GB after the base route. `make ci` runs in three lanes side by side; `.ci/run` in a
   fresh clone with an empty build folder and empty HOME took 12 min 16 s (run ci-1, commit 641bb63).
+
+Open and known weak:
+
 - The mutant draw at `--release` stays 29 of 30: the one survivor, the fail store's clock gate with its
   clock input inverted, changes no output port in any bench run (run gate-ports-1), and sign-off's design
   check refuses a main bench that binds a check to the gate cell (run gate-bench-1); `doc/checks.rst`
   gives the reason.
-
-Open and known weak:
-
 - The ECO revision's margins are thin: setup +0.2 ps at SS and hold +2.0 ps at FF.
 - The tile holds about 94,000 cells against the 52,000 that the requirements estimate (the specification's
   corrected size is 86,000 placed cells). The other known weaknesses are listed in `doc/checks.rst`.
