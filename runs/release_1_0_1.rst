@@ -189,8 +189,9 @@ Both layouts came out as in release-1. The base's ``6_final.def`` (SHA-1 ``dc0b5
 release-1's, and the base detailed route went through the same violation counts pass by pass (44,145,
 8,382, 6,599, 230, 4, then 1 in 28 passes, and 0 in the 34th). The layout picture
 ``runs/bira_tile_route.png`` rendered again from this run's ``6_final.def`` (``make image-final``, after
-the run) is byte for byte the committed one. That make also merged the base GDS again (11 s), because the
-final SDC is written after the merge; the run's verdicts came before it.
+the run) is byte for byte the committed one. That make also merged the base GDS again (11 s); by the file
+times the final SDC was written after the first merge, and the cause was not looked into further. The
+run's verdicts came before it.
 
 Verdicts
 --------
