@@ -1,21 +1,4 @@
 #!/bin/bash
-# Both revisions from the build folder as it stands (empty on a clean checkout) to their sign-off verdicts,
-# with the stages that do not depend on each other side by side (make signoff):
-#   synthesis of the base
-#   base layout to GDS                 beside   ECO sources, synthesis, netlist patch and proofs
-#   ECO placement and route            beside   the base's own checks, and with RELEASE=1 its hand-off views
-#   base sign-off run                  beside   ECO finishing, the ECO's own checks, and with RELEASE=1 the
-#                                               ECO's hand-off views once the base's are written
-#   ECO sign-off run
-# Peak memory stays at or under 42 GB of the machine's 48: the base detailed route (about 36 GB) runs beside
-# the ECO's synthesis and patch only (a few GB), the ECO's detailed route (about 22 GB) beside light checks
-# only, and a sign-off run (up to about 22 GB) beside the ECO's finishing and light checks, never beside a
-# detailed route or another sign-off run. Every thread count is the Makefile's, fixed.
-# Each step's start, wall time and exit go to build/logs/signoff_steps.txt, the machine's used memory every
-# 30 s to build/logs/memory.txt, and each side job's output to its own log, shown when it ends. Either
-# revision failing fails the whole; the ECO is built and judged even when the base sign-off fails.
-# RELEASE=1 (make signoff RELEASE=1) gives both sign-off runs the release bars and adds the hand-off views;
-# a hand-off that fails fails the whole too.
 set -u -o pipefail
 make_cmd=${MAKE:-make}
 release=${RELEASE:-0}
@@ -27,6 +10,7 @@ memory=$logs/memory.txt
 : > "$memory"
 start=$(date +%s)
 
+# MEMORY LOG
 ( while true; do
     echo "$(date +%T) $(free -m | awk '/^Mem:/ { print $3 }')" >> "$memory"
     sleep 30
@@ -69,8 +53,12 @@ base=0
 eco=0
 handoff=0
 
+# BASE SYNTHESIS
 step base-synth $make_cmd --no-print-directory synth || { echo "signoff_all: base synthesis failed"; exit 1; }
 
+# BASE LAYOUT
+# Steps are paired to keep the peak at or under 42 GB of the machine's 48 at the Makefile's thread counts.
+# Only the ECO's synthesis, patch and proofs (a few GB) run beside the base detailed route (about 36 GB).
 side eco-prepare bash -c "$make_cmd --no-print-directory eco-patch && $make_cmd --no-print-directory eco-prove"
 prepare=$side_pid
 step base-layout $make_cmd --no-print-directory final power-sources
@@ -81,7 +69,9 @@ if [ $layout -ne 0 ]; then
   exit 1
 fi
 
-# The ECO's placement and route beside the base's own checks and hand-off views
+# ECO LAYOUT
+# The ECO's placement and route (detailed route about 22 GB) runs beside light jobs only: the base's checks
+# and, for a release, the base's hand-off views.
 side base-checks $make_cmd --no-print-directory base-checks
 base_checks=$side_pid
 views=""
@@ -93,7 +83,10 @@ if [ $eco -eq 0 ]; then
   step eco-route $make_cmd --no-print-directory eco-layout || eco=1
 fi
 
-# The base sign-off run once no detailed route is left, beside the ECO's finishing, checks and views
+# BASE SIGN-OFF
+# The base sign-off run (up to about 22 GB) waits for the ECO route, because it must never overlap a
+# detailed route or the other sign-off run. The ECO's finishing and checks run beside it, and the ECO's
+# hand-off views start once the base's are written.
 side base-signoff $make_cmd --no-print-directory base-signoff-run
 base_pid=$side_pid
 if [ $eco -eq 0 ]; then
@@ -118,6 +111,8 @@ if [ "$release" = 1 ] && [ -z "$eco_views" ]; then
 fi
 finish base-signoff $base_pid || base=1
 
+# ECO SIGN-OFF
+# The ECO revision is judged even when the base fails, so that both verdicts are reported.
 if [ $eco -eq 0 ]; then
   step eco-signoff $make_cmd --no-print-directory eco-signoff-run || eco=1
 fi
@@ -128,6 +123,7 @@ if [ -n "$eco_views" ]; then
   finish eco-handoff $eco_views || handoff=1
 fi
 
+# SUMMARY
 peak=$(sort -k2 -n "$memory" | tail -n 1)
 echo "signoff_all: steps"
 cat "$steps"
