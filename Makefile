@@ -27,8 +27,10 @@ synth floorplan place cts:
 route: cts
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
+# ORFS lists the phony check-klayout as a prerequisite of the merged GDS, so every finish would merge the
+# GDS again. Marking the check as old (-o) leaves the merge to its file prerequisites.
 final: route
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) finish
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) -o check-klayout finish
 
 # One ORFS step or target, such as orfs-do-2_2_floorplan_macro
 orfs-%:
