@@ -1045,7 +1045,33 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched] touched nets, $destroyed wires removed, $unrouted signal nets without a wire"
 
-global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
+# INCREMENTAL ROUTE OVERFLOW
+# The router prints its congestion table after an incremental route only with -verbose, and no command
+# returns the overflow, so the table is read from the captured log. Its capacity leaves out every wire that
+# stood at -start_incremental, the touched nets' removed wires included, so the overflow errs high.
+tee -variable route_report \
+  [list global_route -end_incremental -verbose -congestion_report_file $results/congestion_eco.rpt]
+set overflow ""
+set layer_overflows {}
+foreach line [split $route_report \n] {
+  if { [regexp {^(\S+)\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> layer total] } {
+    if { $layer eq "Total" } {
+      set overflow $total
+    } else {
+      lappend layer_overflows "$layer $total"
+    }
+  }
+}
+if { $overflow eq "" || [llength $layer_overflows] == 0 } {
+  error "eco: the incremental global route printed no congestion table, so its overflow cannot be read"
+}
+puts "eco: incremental global route overflow $overflow ([join $layer_overflows {, }])"
+# The stage goes on, because the detailed route can clear a small overflow, and the ECO route stops on any
+# violation that it leaves.
+if { $overflow > 0 } {
+  puts "eco: WARNING the incremental global route left overflow $overflow for the detailed route to clear"
+}
+
 set unguided 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
