@@ -57,6 +57,23 @@ image-final: final
 	klayout -b -r flow/layout_image.py -rd def_file=$(RESULTS)/6_final.def -rd png_file=$(BUILD)/6_final.png \
 	  -rd routed=1
 
+# AREA TABLE
+# The synthesized standard-cell area by unit and by kind (scripts/area_table.py), and its test: the small
+# case must give its hand-counted kinds, and a netlist with an unknown cell must fail.
+.PHONY: area-table area-table-test
+area-table: synth
+	python3 scripts/area_table.py $(RESULTS)/1_2_yosys.v
+
+area-table-test:
+	mkdir -p $(BUILD)
+	python3 scripts/area_table.py tests/cases/area_table_small.v > $(BUILD)/area_table_small.txt
+	grep -q '^flops  *1  *0.3 ' $(BUILD)/area_table_small.txt
+	grep -q '^enable muxes 1  *0.1 ' $(BUILD)/area_table_small.txt
+	grep -q '^other logic  1  *0.0 ' $(BUILD)/area_table_small.txt
+	if python3 scripts/area_table.py tests/cases/area_table_unknown_cell.v; then \
+	  echo "area-table-test: the unknown cell passed, expected a failure"; exit 1; fi
+	echo "area-table-test: the small case gives its kinds and the unknown cell fails as it must"
+
 # TARGETS THE COMMAND DOES NOT MEASURE
 # SLVT share and starting utilization, each followed by its self-test, which must fail.
 TARGET_ODB ?= $(RESULTS)/3_place.odb

@@ -45,7 +45,7 @@ function_lane() {
 
 scripts_lane() {
   local failed=0
-  for target in prove fourstate eco-rounds-test signoff-all-test eco-frozen-test; do
+  for target in prove fourstate eco-rounds-test signoff-all-test eco-frozen-test area-table-test; do
     step "$target" $make_cmd --no-print-directory "$target" || failed=1
   done
   return $failed
