@@ -359,7 +359,7 @@ We use LVT first (flops, clock buffers and most logic) and SLVT only where timin
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with the long edge west, sized for 50% starting utilization, that is standard-cell area plus macro area over core area. The die was computed from the first synthesis and is fixed at 151.285 x 240.760 um (36,423.4 um2) from RTL freeze on, so that later flow changes, such as the counts kept for the ECO, cannot move it. The estimate below fixes the arrangement.
+The die is a 1.6:1 rectangle with the long edge west, sized for 50% starting utilization, that is standard-cell area plus macro area over core area. ``scripts/outline.tcl`` computes it once from the frozen synthesis, and it is then fixed in the flow configuration, so that later flow changes, such as the counts kept for the ECO, cannot move it. Release 1.0 and 1.0.1 used 151.285 x 240.760 um (36,423.4 um2). Release 1.1 keeps 10,208.7 um2 of standard cells and 6,352.1 um2 of macros, so its core is 143.856 x 230.040 um (2,664 sites by 852 rows, 50.04%, 1.599:1), and with 1.08 um to each die edge the die is 146.016 x 232.200 um (33,904.9 um2), 6.9% smaller. The estimate below fixed the arrangement, and the widths that follow it are derived again from the synthesized areas by ``flow/macro_place.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +387,8 @@ At 50% the core needs about 30,000 um2, and 1.6:1 gives about 137 x 219 um. Four
 - The east strip, about 29 um wide, holds the global column macro at mid-height (R0, pins facing west), the AXI slave, control, march engine and analyzer. ``clk`` and ``aclk`` enter beside them, so both trees start from one point.
 - Macros sit on the manufacturing grid with their halos. ASAP7's tap insertion puts a tap at both ends of each row, so the short rows beside macros keep their taps, and the early sign-off run confirms it. Channels hold only logic that serves the macros beside them, with soft blockages if the placer fills them.
 - Signals use M1 to M7. Router pins are on M4 (horizontal) along the west edge, on every fourth 48 nm track (0.192 um), so the 1,036 pins take about 199 um of the edge.
+
+In release 1.1 ``flow/macro_place.tcl`` derives the columns from the new core and the cells of the scan-swapped netlist. The bands are 57.5 um high. A pair's logic would need about 17.7 um at 60% density with the halos, so the channels stay at their 15 um cap, as in 1.0.1. The middle column would need 55.6 um at 60% and gets 41.7 um, and the east strip keeps its floor of 8 um beside the global macro's 10 um channel. The die lost 5.3 um of width against 1.0.1, and all of it came out of the middle column (47.0 um in 1.0.1), whose content shrank by 11%. The west edge is 230.0 um of core height for 1,036 router pins, one pin every 0.222 um, so at least four M4 tracks separate two pins after rounding.
 
 Power
 -----
@@ -449,6 +451,136 @@ The flops follow from the state that the units hold.
 Each dependent entry costs about 310 cells over the four domains (4 x 34 flops plus their compares and update logic). ``DEPENDENT_ENTRIES`` therefore moves the total by about 7,400 cells across its range of 16 to 40. It is set once, at the first synthesis, to the value in that range that brings the tile nearest 52,000 placed cells. Placed cells are the synthesized cells plus the buffers that placement, clock tree and hold repair add (8,000 in the estimate), and tap cells are not counted. At the estimate above the rule asks for 24 - 13 = 11 entries, below the range, so the setting would be 16 and the tile would place about 53,500 cells. If the tile is still off 52,000 at that setting, the planned size is corrected, and no logic is added to reach it.
 
 The first synthesis measured far more than the estimate. At 24 dependents the tile synthesized to 90,215 cells and placed 87,411 (run place-d24). We therefore set ``DEPENDENT_ENTRIES`` to 16, the lowest accepted value, which synthesized to 87,721 and placed 85,536 cells with 13,884 flops (run place-d16). The measured cost of one dependent entry is about 85 cells in one store, about 340 over the four domains. The largest parts are the fail stores (about 6,100 cells each at 16 dependents), the 16 subarray slices (1,490 to 1,630 cells each, mostly column steering) and the fail queues (about 1,970 cells each). The corrected planned size is about 86,000 placed cells before the clock tree and hold repair.
+
+Synthesized area
+~~~~~~~~~~~~~~~~
+
+The tables below give the synthesized standard-cell area by unit and by kind for release 1.0.1 (commit c8017dc, run release-1.0.1) and release 1.1. ``scripts/area_table.py`` makes them from the hierarchical synthesis netlist with the LEF footprints (``make area-table``). Macros are left out. The access path is the domain stage logic of four domains, the router port, the global macro's wrapper and the tile top. The spare rows are the 16 x 32 local and 8 x 128 global spare-row flops with their clock gates.
+
+.. list-table:: Synthesized standard-cell area by unit
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - 1.0.1 cells
+     - 1.0.1 area (um2)
+     - 1.1 cells
+     - 1.1 area (um2)
+   * - fail store
+     - 4
+     - 24,675
+     - 3,349.3
+     - 24,196
+     - 2,876.4
+   * - subarray slice
+     - 16
+     - 23,288
+     - 2,788.6
+     - 25,232
+     - 2,557.6
+   * - access path
+     - 4 + 3
+     - 15,396
+     - 1,677.0
+     - 14,804
+     - 1,444.3
+   * - fail queue
+     - 4
+     - 7,996
+     - 1,429.2
+     - 7,439
+     - 1,300.6
+   * - repair registers
+     - 4
+     - 4,723
+     - 610.9
+     - 4,471
+     - 562.4
+   * - analyzer
+     - 1
+     - 3,880
+     - 486.0
+     - 3,682
+     - 408.2
+   * - spare status
+     - 4
+     - 3,632
+     - 473.9
+     - 3,588
+     - 430.5
+   * - spare rows
+     - 24 rows
+     - 1,560
+     - 454.2
+     - 1,560
+     - 454.2
+   * - AXI slave
+     - 1
+     - 2,085
+     - 212.5
+     - 2,001
+     - 182.2
+   * - control
+     - 1
+     - 288
+     - 32.0
+     - 282
+     - 28.8
+   * - march engine
+     - 1
+     - 198
+     - 23.4
+     - 191
+     - 20.6
+   * - total
+     -
+     - 87,721
+     - 11,537.0
+     - 87,446
+     - 10,265.8
+
+A cell that drives a flop's D pin and takes that flop's own output back, directly or through one cell that feeds only it, counts as an enable multiplexer. Any other cell with two or more inputs that drives a D pin counts as a select multiplexer.
+
+.. list-table:: Synthesized standard-cell area by kind
+   :header-rows: 1
+
+   * - Kind
+     - 1.0.1 cells
+     - 1.0.1 area (um2)
+     - 1.1 cells
+     - 1.1 area (um2)
+   * - flops
+     - 13,993
+     - 4,080.4
+     - 13,993
+     - 4,080.4
+   * - clock gates
+     - 54
+     - 14.2
+     - 54
+     - 14.2
+   * - enable multiplexers
+     - 8,865
+     - 830.5
+     - 5,448
+     - 468.1
+   * - select multiplexers
+     - 3,141
+     - 365.4
+     - 2,753
+     - 299.9
+   * - other logic
+     - 61,668
+     - 6,246.6
+     - 65,198
+     - 5,403.2
+   * - total
+     - 87,721
+     - 11,537.0
+     - 87,446
+     - 10,265.8
+
+Logic other than flops and clock gates is 65% of the area. In 1.0.1 synthesis could map it only to full-size cells, because the platform bars every fractional drive strength (``xp33``, ``xp5``, ``xp67``). Release 1.1 frees ``xp5`` and ``xp67`` and keeps ``xp33`` barred. The RTL is unchanged. The floorplan keeps 11,465.0 um2 of standard cells in 1.0.1 and 10,208.7 um2 in 1.1 after the dead-logic sweep, 11.0% less (``scripts/check_utilization.tcl``). The flops are unchanged, so the logic around them carries the whole saving. The record of the area work is ``runs/area_recovery.rst``.
 
 ECO
 ---

@@ -40,10 +40,11 @@ export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 1176
 
 # FLOORPLAN
-# The outline is the one that 50% starting utilization and a 1.6 aspect ratio gave the frozen netlist, kept
-# fixed so that the counts held for the ECO (floorplan_pre.tcl) do not move it.
-export DIE_AREA            = 0 0 151.285 240.760
-export CORE_AREA           = 1.08 1.08 150.174 239.490
+# The outline is the one that 50% starting utilization and a 1.6 aspect ratio give the frozen netlist
+# (scripts/outline.tcl on 1_synth.odb), kept fixed so that the counts held for the ECO (floorplan_pre.tcl)
+# do not move it.
+export DIE_AREA            = 0 0 146.016 232.200
+export CORE_AREA           = 1.080 1.080 144.936 231.120
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl

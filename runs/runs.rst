@@ -459,3 +459,50 @@ Steps of ci-1, from ``build/logs/ci_steps.txt`` (three lanes side by side from 1
 The function lane is the sign-off command's lock (not applicable: no locked limits beside the clone),
 design, bench, coverage and mutant checks; ``place`` is synthesis and the flow through placement, and holds
 the wall time.
+
+Area work for release 1.1
+-------------------------
+
+Each was run on the RTL of release 1.0.1 with the Makefile of commit 664adae and one setting changed on
+make's command line, in a build folder of its own, on the 15-core machine. Placed figures are from
+``report-place`` at the outline that ``scripts/outline.tcl`` gave each netlist, on 6 threads. The record is
+``area_recovery.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - Stage reached
+     - Standard cells at synthesis (um2)
+     - Setup WNS / TNS, placed (ps)
+     - Hold WNS, placed (ps)
+     - Placed cells
+   * - area-abc
+     - ``ABC_AREA=1``
+     - synthesis
+     - 13,073.1
+     - not run
+     - not run
+     - not run
+   * - area-period
+     - ``ABC_CLOCK_PERIOD_IN_PS`` 3000 and 20000
+     - synthesis
+     - 11,537.0 at both
+     - not run
+     - not run
+     - not run
+   * - area-xp-all
+     - ``DONT_USE`` without ``*xp*``, die 144.666 x 230.040 um
+     - global and detailed placement
+     - 9,948.4
+     - -56.4 / -2,330
+     - +17.7
+     - 87,165
+   * - area-xp
+     - ``DONT_USE`` with ``*xp33*`` in place of ``*xp*``, die 146.016 x 232.200 um
+     - global and detailed placement
+     - 10,265.8
+     - +44.6 / 0
+     - +8.2
+     - 87,663

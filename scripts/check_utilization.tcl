@@ -47,8 +47,12 @@ source [file join [file dirname [info script]] .. flow floorplan_pre.tcl]
 eliminate_dead_logic
 set synth_block [ord::get_db_block]
 set design_area 0.0
+set synth_macro_area 0.0
 foreach inst [$synth_block getInsts] {
   set design_area [expr { $design_area + [master_area $synth_block [$inst getMaster]] }]
+  if { [[$inst getMaster] isBlock] } {
+    set synth_macro_area [expr { $synth_macro_area + [master_area $synth_block [$inst getMaster]] }]
+  }
 }
 set synth_count [llength [$synth_block getInsts]]
 
@@ -84,6 +88,8 @@ set start [expr { 100 * $design_area / $core_area }]
 check { abs($start - 50) <= 0.5 } \
   [format "starting utilization %.2f%%, within 0.5 points of 50%%: %.1f um2 of %d synthesized instances" \
   $start $design_area $synth_count]
+puts [format "note  of which standard cells %.1f um2 and macros %.1f um2" [expr { $design_area - $synth_macro_area }] \
+  $synth_macro_area]
 
 set floor_area 0.0
 foreach inst [$floor_block getInsts] {

@@ -117,6 +117,12 @@ output_ns = [0.0, 1.100]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
 
+# OUTLINE
+# The fixed outline of flow/config.mk, 146.016 x 232.200 um, under the specification's ceiling of 36,430 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 33905
+
 # GENERATED FILES
 [[rebuilt]]
 committed = "signoff/bira_tile_power.toml"

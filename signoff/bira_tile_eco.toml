@@ -140,6 +140,11 @@ except = [
 ]
 # END OF GENERATED EXCEPTIONS
 
+# The base revision's fixed outline, 146.016 x 232.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 33905
+
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
