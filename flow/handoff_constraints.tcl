@@ -16,7 +16,12 @@ foreach corner {SS FF} {
 # ROUTED TILE
 set folder $::env(HANDOFF_DIR)
 read_db $::env(HANDOFF_ODB)
-read_spef $folder/bira_tile.spef
+
+# The SPEF is read once for each corner. Read once without -corner, it leaves the FF nets with the SS pin
+# capacitance, and the FF arrivals that choose the reference register come out about 5 ps early.
+foreach corner {SS FF} {
+  read_spef -corner $corner $folder/bira_tile.spef
+}
 
 # CONSTRAINTS
 # Port budgets count from the registers' mean clock arrival once the tree is built, as in the flow after

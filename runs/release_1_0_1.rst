@@ -82,7 +82,9 @@ sign-off's, the SPEF carries the same values, and swapping in sign-off's Liberty
 The view is not wrong. Both registers sit at the mean arrival at SS, and the hand-off's is the more
 pessimistic by 0.24 ps at the worst hold. The view is left as it is. The base's read-back (+15.9 ps) and
 sign-off (+15.88 ps) agree on the same path, since there the hand-off's reference is the later one.
-Shift mode, the TT and FF read-backs, and the FF arrivals behind the two-corner choice were not looked at.
+Shift mode, the TT and FF read-backs, and the FF arrivals behind the two-corner choice were not looked at in
+the run. They were examined after it (section Reference registers of the hand-off SDCs, below), which found
+the FF arrivals of the two-corner session wrong and the view with them.
 
 Release run (release-1.0.1)
 ---------------------------
@@ -335,7 +337,157 @@ What failed or went unchecked
   ended with that machine, after its base layout (above).
 - The mutant draw at ``--release`` is 29 of 30; the survivor and its reason are in ``doc/checks.rst``.
 - The lock is not compared in the ECO's sign-off run, because the ECO's source copy has no lock beside it.
-- The hand-off SDC's reference pins in ``shift`` mode and at TT and FF were not looked at.
+- The hand-off SDC's reference pins in ``shift`` mode and at TT and FF were not looked at in the run. They
+  were examined after it (below).
 - After the run, ``make eco-guard-test`` passed as a whole on a copy of the run's base build folder (run
   guard-1 in ``runs.rst``): each of its four faults stopped the finishing stage, and the clean stage after
   them gave the base's ``6_final.def`` and ``6_final.v`` byte for byte again.
+
+Reference registers of the hand-off SDCs
+----------------------------------------
+
+Each port budget in the hand-off SDCs counts from one register clock pin per clock, which the SDC names
+with ``-reference_pin``. The file names the pin and carries no latency figure, so at every corner the
+timer takes that pin's own clock arrival at that corner. ``flow/handoff_constraints.tcl`` picks the
+register nearest the mean arrival at SS and FF in one session with both corners loaded. Sign-off picks it
+in each mode and corner session alone, and names a different register at each corner. The release record,
+section "Hold of the ECO's hand-off SDC", looked at ``func`` at SS only. We have now measured the arrivals
+at the named pins in ``shift`` mode and at TT and FF, on both revisions of run release-1.0.1.
+
+Shift mode
+~~~~~~~~~~
+
+In ``shift`` the clock arrives at every register as in ``func``, to 0.01 ps at all three corners,
+and both modes' SDCs name the same pins. Sign-off also names the same register in both modes at each
+corner. The worst hold read back is the same in both modes at every corner. Nothing in ``shift`` needs a
+pin of its own.
+
+FF arrivals in the hand-off session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off session read the SPEF once, without ``-corner``. With two corners defined, the FF nets then
+keep the total capacitance that the SS pins give, so the FF arrivals that rank the registers come out
+early. The same clock leaf net in the same session, with the SPEF read once and then once for each corner:
+
+.. code-block:: text
+
+   read once      -scene SS   Wire capacitance: 6.03-6.03  Total capacitance: 10.04-11.47
+                  -scene FF   Wire capacitance: 5.09-5.11  Total capacitance: 10.04-11.47
+   each corner    -scene FF   Wire capacitance: 6.03-6.03  Total capacitance: 10.99-12.39
+
+The session saw a mean FF arrival of 171.39 ps for ``core_clk`` where an FF session alone, and the same
+session with the SPEF read for each corner, both give 176.90 ps (base). For ``axi_clk`` it saw 158.03
+against 162.67 ps. The register it chose is therefore 0.66 ps (base) and 0.55 ps (ECO) off the true FF
+mean, although registers within 0.14 and 0.10 ps of the mean at both corners exist. TT took no part in
+the choice. Rerun as written on copies, the session gave both revisions' ``func`` views byte for byte.
+
+.. list-table:: Arrival at the reference pins (``func`` and ``shift``), midway between early and late, ps
+   :header-rows: 1
+
+   * - Reference pin (CLK)
+     - Corner
+     - In the view
+     - Mean, measured
+     - Difference
+   * - base ``u_router_port/rtr_rdata[508]``
+     - SS / TT / FF
+     - 276.32 / 211.29 / 176.24
+     - 276.36 / 211.29 / 176.90
+     - -0.05 / 0.00 / -0.66
+   * - ECO ``g_domain[2].u_domain/g_global_row[0].row_data[82]``
+     - SS / TT / FF
+     - 277.04 / 212.15 / 177.98
+     - 277.19 / 211.94 / 177.43
+     - -0.16 / +0.21 / +0.55
+   * - both ``u_axi_slave/wdata_port[11]``
+     - SS / TT / FF
+     - 286.25 / 206.61 / 162.82
+     - 286.37 / 206.55 / 162.67
+     - -0.12 / +0.06 / +0.16
+   * - base ``u_router_port/rtr_rdata[105]``, corrected
+     - SS / TT / FF
+     - 276.24 / 211.60 / 177.04
+     - 276.36 / 211.29 / 176.90
+     - -0.13 / +0.30 / +0.14
+   * - ECO ``g_domain[3].u_domain/g_subarray[3].u_subarray/local_column_fail[1]``, corrected
+     - SS / TT / FF
+     - 277.09 / 212.06 / 177.35
+     - 277.19 / 211.94 / 177.43
+     - -0.10 / +0.13 / -0.08
+   * - both ``u_axi_slave/wdata_port[5]``, corrected
+     - SS / TT / FF
+     - 286.49 / 206.55 / 162.53
+     - 286.37 / 206.55 / 162.67
+     - +0.12 / 0.00 / -0.13
+
+The mean is taken over every register of the clock, as sign-off takes it (13,821 registers of
+``core_clk`` in the base, 13,837 in the ECO, and 112 of ``axi_clk``). The ``axi_clk`` figures of the two
+revisions differ by at most 0.01 ps, and the table gives the base's.
+
+Fix
+~~~
+
+``flow/handoff_constraints.tcl`` now reads the SPEF once for each corner (``read_spef -corner``), as
+``flow/eco_route.tcl`` already does. Rerun on copies, it writes SDCs that differ from the release views
+only in the reference pins, which are the three corrected pins of the table. They sit within 0.14 ps of the
+mean at SS and FF and within 0.30 ps at TT. The timing models are written in sessions of one corner, where
+a SPEF read without ``-corner`` annotates that corner correctly, so ``flow/handoff_timing.tcl`` stays as it
+is.
+
+Read-back against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Worst hold, ``func``, ps (``shift`` gives the same)
+   :header-rows: 1
+
+   * - Revision, corner
+     - Sign-off
+     - Release view
+     - Corrected view
+   * - base SS / TT / FF
+     - +15.88 / +8.08 / +2.51
+     - +15.88 / +9.26 / +2.40
+     - +15.88 / +8.93 / +2.68
+   * - ECO SS / TT / FF
+     - +15.83 / +7.72 / +1.98
+     - +15.58 / +8.26 / +2.63
+     - +15.83 / +9.33 / +2.86
+
+With the corrected pins the ECO's SS read-back gives +15.83 ps, equal to sign-off, so the 15.6/15.8 ps
+difference of the release record goes away. Its cause was the FF arrivals above, not the second corner
+as such. Setup moves by at most 1.4 ps either way and stays far from its limit at TT and FF.
+
+At TT and FF the worst hold of both revisions is a port path (``scan_in[3]`` to
+``g_domain[1].u_domain/u_repair_registers/value[33]``), and its slack moves with the early arrival of the
+reference register. The choice rests on the midpoint of early and late arrival, and registers at the same
+midpoint differ in early arrival. At FF the ECO's registers within 0.7 ps of the mean midpoint reach the
+clock early between 164.32 and 166.82 ps. Sign-off's register at each corner is one of them, so one SDC
+for all three corners cannot reproduce sign-off's TT and FF port figures exactly. The corrected ECO view
+reads 0.88 ps more hold at FF than sign-off (early arrival 165.95 ps at its register against 165.08 ps at
+sign-off's) and 1.61 ps more at TT. The release view read between 0.11 ps less and 1.18 ps more. Sign-off's
+figures remain the tile's.
+
+What was run
+~~~~~~~~~~~~
+
+Every session ran in OpenROAD 26Q2 on 2 threads, on copies of the release run's ``6_final.odb`` of each
+revision with the SPEF that ``make handoff`` extracted for it, at most two at a time.
+
+- Per revision, mode and corner, one session with that corner's Liberty alone, first with the mode's SDC
+  (which picks the pin as sign-off does) and then with the written view. The mode sessions gave sign-off's
+  setup and hold at every corner (base setup +18.02, +232.94 and +333.10 ps at SS, TT and FF), and the
+  release views gave the hand-off check's SS figures. Each session logged the arrival at every register
+  clock pin and the worst slack from and to each port group.
+- ``flow/handoff_constraints.tcl`` as released, and with the SPEF read for each corner, for ``func`` on
+  both revisions, with the arrivals that each session saw at SS and FF. Then the edited script for both
+  modes and revisions, and its SDCs read back at SS, TT and FF.
+
+Not checked
+~~~~~~~~~~~
+
+- ``make handoff`` was not run again with the edit, and the views of release 1.0.1 are unchanged. The
+  hand-off check reads the SDCs at SS only, so it cannot show a fault of this kind at TT or FF.
+- The timing models carry no reference pin, because ``write_timing_model`` sets the port delays aside.
+  Their minimum and maximum clock tree path figures were not compared with the tree.
+- One SDC for each mode and corner, written in sessions of one corner, would give sign-off's register at
+  every corner. It was not tried.
