@@ -15,9 +15,9 @@ OPENROAD  := openroad -no_init -exit -threads $(THREADS)
 # The flow runs from the project root, where the SDC finds its shared part and signoff finds it too.
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin,
 # and RVT cells serve only as the SDC's port drivers. The platform also bars every fractional drive (xp*);
-# we free xp5 and xp67, which took 11% off the synthesized cell area, and keep xp33 barred, whose weakest
-# cells left the placed tile 56 ps short (runs/area_recovery.rst).
-DONT_USE := *x1p*_ASAP7* *xp33*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+# we free xp5 and xp67 and keep the weaker xp33, xp25 and xp2 barred. Freeing all of them left the placed
+# tile 56 ps short (runs/area_recovery.rst).
+DONT_USE := *x1p*_ASAP7* *xp33*_ASAP7* *xp25_ASAP7* *xp2_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 

@@ -359,7 +359,7 @@ We use LVT first (flops, clock buffers and most logic) and SLVT only where timin
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with the long edge west, sized for 50% starting utilization, that is standard-cell area plus macro area over core area. ``scripts/outline.tcl`` computes it once from the frozen synthesis, and it is then fixed in the flow configuration, so that later flow changes, such as the counts kept for the ECO, cannot move it. Release 1.0 and 1.0.1 used 151.285 x 240.760 um (36,423.4 um2). Release 1.1 keeps 10,208.7 um2 of standard cells and 6,352.1 um2 of macros, so its core is 143.856 x 230.040 um (2,664 sites by 852 rows, 50.04%, 1.599:1), and with 1.08 um to each die edge the die is 146.016 x 232.200 um (33,904.9 um2), 6.9% smaller. The estimate below fixed the arrangement, and the widths that follow it are derived again from the synthesized areas by ``flow/macro_place.tcl``.
+The die is a 1.6:1 rectangle with the long edge west, sized for 50% starting utilization, that is standard-cell area plus macro area over core area. ``scripts/outline.tcl`` computes it once from the frozen synthesis, and it is then fixed in the flow configuration, so that later flow changes, such as the counts kept for the ECO, cannot move it. Release 1.0 and 1.0.1 used 151.285 x 240.760 um (36,423.4 um2). Release 1.1 keeps 10,312.5 um2 of standard cells and 6,352.1 um2 of macros, so its core is 144.342 x 230.850 um (2,673 sites by 855 rows, 50.01%, 1.599:1), and with 1.08 um to each die edge the die is 146.502 x 233.010 um (34,136.4 um2), 6.3% smaller. The estimate below fixed the arrangement, and the widths that follow it are derived again from the synthesized areas by ``flow/macro_place.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +388,7 @@ At 50% the core needs about 30,000 um2, and 1.6:1 gives about 137 x 219 um. Four
 - Macros sit on the manufacturing grid with their halos. ASAP7's tap insertion puts a tap at both ends of each row, so the short rows beside macros keep their taps, and the early sign-off run confirms it. Channels hold only logic that serves the macros beside them, with soft blockages if the placer fills them.
 - Signals use M1 to M7. Router pins are on M4 (horizontal) along the west edge, on every fourth 48 nm track (0.192 um), so the 1,036 pins take about 199 um of the edge.
 
-In release 1.1 ``flow/macro_place.tcl`` derives the columns from the new core and the cells of the scan-swapped netlist. The bands are 57.5 um high. A pair's logic would need about 17.7 um at 60% density with the halos, so the channels stay at their 15 um cap, as in 1.0.1. The middle column would need 55.6 um at 60% and gets 41.7 um, and the east strip keeps its floor of 8 um beside the global macro's 10 um channel. The die lost 5.3 um of width against 1.0.1, and all of it came out of the middle column (47.0 um in 1.0.1), whose content shrank by 11%. The west edge is 230.0 um of core height for 1,036 router pins, one pin every 0.222 um, so at least four M4 tracks separate two pins after rounding.
+In release 1.1 ``flow/macro_place.tcl`` derives the columns from the new core and the cells of the scan-swapped netlist. The bands are 57.7 um high. A pair's logic would need about 18 um at 60% density with the halos, so the channels stay at their 15 um cap, as in 1.0.1. The middle column would need 56.3 um at 60% and gets 42.2 um, and the east strip keeps its floor of 8 um beside the global macro's 10 um channel. The die lost 4.8 um of width against 1.0.1, and all of it came out of the middle column (47.0 um in 1.0.1), whose content shrank by about 10%. The west edge is 230.9 um of core height for 1,036 router pins, one pin every 0.223 um, and after rounding to the 48 nm tracks two pins stand at least 0.168 um apart, not the 0.192 um stated above.
 
 Power
 -----
@@ -470,44 +470,44 @@ The tables below give the synthesized standard-cell area by unit and by kind for
      - 4
      - 24,675
      - 3,349.3
-     - 24,196
-     - 2,876.4
+     - 24,221
+     - 2,897.4
    * - subarray slice
      - 16
      - 23,288
      - 2,788.6
-     - 25,232
-     - 2,557.6
+     - 25,260
+     - 2,567.9
    * - access path
      - 4 + 3
      - 15,396
      - 1,677.0
-     - 14,804
-     - 1,444.3
+     - 14,896
+     - 1,465.9
    * - fail queue
      - 4
      - 7,996
      - 1,429.2
-     - 7,439
-     - 1,300.6
+     - 7,400
+     - 1,307.9
    * - repair registers
      - 4
      - 4,723
      - 610.9
-     - 4,471
-     - 562.4
+     - 4,516
+     - 585.9
    * - analyzer
      - 1
      - 3,880
      - 486.0
-     - 3,682
-     - 408.2
+     - 3,696
+     - 409.8
    * - spare status
      - 4
      - 3,632
      - 473.9
-     - 3,588
-     - 430.5
+     - 3,600
+     - 446.7
    * - spare rows
      - 24 rows
      - 1,560
@@ -518,26 +518,26 @@ The tables below give the synthesized standard-cell area by unit and by kind for
      - 1
      - 2,085
      - 212.5
-     - 2,001
-     - 182.2
+     - 2,027
+     - 184.1
    * - control
      - 1
      - 288
      - 32.0
-     - 282
-     - 28.8
+     - 288
+     - 29.5
    * - march engine
      - 1
      - 198
      - 23.4
-     - 191
-     - 20.6
+     - 199
+     - 20.7
    * - total
      -
      - 87,721
      - 11,537.0
-     - 87,446
-     - 10,265.8
+     - 87,663
+     - 10,370.0
 
 A cell that drives a flop's D pin and takes that flop's own output back, directly or through one cell that feeds only it, counts as an enable multiplexer. Any other cell with two or more inputs that drives a D pin counts as a select multiplexer.
 
@@ -562,25 +562,25 @@ A cell that drives a flop's D pin and takes that flop's own output back, directl
    * - enable multiplexers
      - 8,865
      - 830.5
-     - 5,448
-     - 468.1
+     - 5,454
+     - 490.2
    * - select multiplexers
      - 3,141
      - 365.4
-     - 2,753
-     - 299.9
+     - 2,769
+     - 293.2
    * - other logic
      - 61,668
      - 6,246.6
-     - 65,198
-     - 5,403.2
+     - 65,393
+     - 5,492.2
    * - total
      - 87,721
      - 11,537.0
-     - 87,446
-     - 10,265.8
+     - 87,663
+     - 10,370.0
 
-Logic other than flops and clock gates is 65% of the area. In 1.0.1 synthesis could map it only to full-size cells, because the platform bars every fractional drive strength (``xp33``, ``xp5``, ``xp67``). Release 1.1 frees ``xp5`` and ``xp67`` and keeps ``xp33`` barred. The RTL is unchanged. The floorplan keeps 11,465.0 um2 of standard cells in 1.0.1 and 10,208.7 um2 in 1.1 after the dead-logic sweep, 11.0% less (``scripts/check_utilization.tcl``). The flops are unchanged, so the logic around them carries the whole saving. The record of the area work is ``runs/area_recovery.rst``.
+Logic other than flops and clock gates is 65% of the area. In 1.0.1 synthesis could map it only to full-size cells, because the platform bars every fractional drive strength (``xp33``, ``xp5``, ``xp67``). Release 1.1 frees ``xp5`` and ``xp67`` and keeps the weaker ``xp33``, ``xp25`` and ``xp2`` barred. The RTL is unchanged. The floorplan keeps 11,465.0 um2 of standard cells in 1.0.1 and 10,312.5 um2 in 1.1 after the dead-logic sweep, 10.1% less (``scripts/check_utilization.tcl``). The flops are unchanged, so the logic around them carries the whole saving. The record of the area work is ``runs/area_recovery.rst``.
 
 ECO
 ---
@@ -594,7 +594,7 @@ After netlist freeze the row rule changes. A row turns must-repair when its fail
 
 The base RTL keeps the row limit compare in one small block on row_total, so the ECO patch in eco/ changes one constant into the count. The change is about 30 gates and 4 flops per domain, about 136 cells in all, on the insertion loop. We count the ECO's cells on the restructured netlist before freeze.
 
-A compare of the total with 2 + free after the total's adder added about 300 ps to the loop once placed, against the base tile's 20 to 30 ps of slack. The restructured store therefore compares the base count, which arrives before the total, with the limit, and ORs in the increment where the base count equals the limit. A saturated base count never increments, so this equals the reference's compare of the total for every count. The four stores are one RTL module, so each base store may take its patch from any of the four synthesized ECO stores. Each takes the one that adds the fewest logic levels to the nets it replaces, within 290 cells in all. The patch then adds 276 cells, 16 of them flops.
+A compare of the total with 2 + free after the total's adder added about 300 ps to the loop once placed, against the base tile's 20 to 30 ps of slack. The restructured store therefore compares the base count, which arrives before the total, with the limit, and ORs in the increment where the base count equals the limit. A saturated base count never increments, so this equals the reference's compare of the total for every count. The four stores are one RTL module, so each base store may take its patch from any of the four synthesized ECO stores. Each takes the one that adds the fewest logic levels to the nets it replaces, within 290 cells in all, among the patches whose proof passes. The check vectors that build a patch pass it only where they reach, so a store whose chosen patch fails its proof takes its next choice. The patch then adds 276 cells, 16 of them flops.
 
 The ECO is a script on the base routed database. It synthesizes the patched RTL, copies the changed cones, places the new cells in the space kept free beside each store, hangs the new flops on a leaf of the fail store's own clock gate and stitches them into the nearest chain, sizes the new cells and swaps base cells on failing paths to their SLVT twins, and routes globally in incremental mode. The detailed router then rebuilds every signal wire along the guides, and the clock wires stay. The fail store's gate opens for a test start and for each insertion, unlike the spare-row gates nearby, whose closed clock would lose the decrements and the reset. Macros, pins, clock tree and power grid are frozen, and at most 300 cells are added or moved. The ECO's sign-off configuration has the same limits, a frozen table, and lists the new flops as its exceptions with that reason. Make applies the patch to a copy, so the base RTL and scripts stay as they are and rebuild the base database.
 

@@ -1,7 +1,9 @@
 # BUMP FEED POINTS
 # The accelerator lands each rail on bumps at a 50 um pitch, VDD and VSS offset by half a pitch in both
-# directions, centred on the tile. A bump feeds the M9 straps of its rail under its 16 um pad, given as
-# points every 2 um along each strap.
+# directions. A bump feeds the M9 straps of its rail under its 16 um pad, given as points every 2 um along
+# each strap. The tile repeats across the array at its own pitch, so the bump grid falls differently on
+# each tile. Each rail therefore takes the alignment of the grid, in 1 um steps over one pitch, that leaves
+# it the fewest feed points, and sign-off measures the drop there.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -9,33 +11,20 @@ set die_west [expr { [$die xMin] / double($micron) }]
 set die_south [expr { [$die yMin] / double($micron) }]
 set die_east [expr { [$die xMax] / double($micron) }]
 set die_north [expr { [$die yMax] / double($micron) }]
-set centre_x [expr { ($die_west + $die_east) / 2 }]
-set centre_y [expr { ($die_south + $die_north) / 2 }]
 set pitch 50.0
 set pad 16.0
 set step 2.0
 
-set sources {}
-foreach {net offset} {VDD 0.0 VSS 25.0} {
-  set straps {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if { ![$box isVia] && [[$box getTechLayer] getName] eq "M9" } {
-        lappend straps [list [expr { [$box xMin] / double($micron) }] [expr { [$box xMax] / double($micron) }] \
-          [expr { [$box yMin] / double($micron) }] [expr { [$box yMax] / double($micron) }]]
-      }
-    }
-  }
+proc feed_points { straps origin_x origin_y } {
+  upvar die_west die_west die_east die_east die_south die_south die_north die_north pitch pitch pad pad
+  upvar step step
   set points {}
-  set bumps {}
-  for { set i -10 } { $i <= 10 } { incr i } {
-    for { set j -10 } { $j <= 10 } { incr j } {
-      set x [expr { $centre_x + $offset + $i * $pitch }]
-      set y [expr { $centre_y + $offset + $j * $pitch }]
-      if { $x < $die_west || $x > $die_east || $y < $die_south || $y > $die_north } {
-        continue
-      }
-      lappend bumps [list $x $y]
+  set bumps 0
+  set first_x [expr { $origin_x + ceil(($die_west - $origin_x) / $pitch) * $pitch }]
+  set first_y [expr { $origin_y + ceil(($die_south - $origin_y) / $pitch) * $pitch }]
+  for { set x $first_x } { $x <= $die_east } { set x [expr { $x + $pitch }] } {
+    for { set y $first_y } { $y <= $die_north } { set y [expr { $y + $pitch }] } {
+      incr bumps
       foreach strap $straps {
         lassign $strap west east south north
         set strap_x [expr { round(($west + $east) / 2 * 1000) / 1000.0 }]
@@ -51,11 +40,39 @@ foreach {net offset} {VDD 0.0 VSS 25.0} {
       }
     }
   }
+  return [list $bumps $points]
+}
+
+set sources {}
+foreach net {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq "M9" } {
+        lappend straps [list [expr { [$box xMin] / double($micron) }] [expr { [$box xMax] / double($micron) }] \
+          [expr { [$box yMin] / double($micron) }] [expr { [$box yMax] / double($micron) }]]
+      }
+    }
+  }
+  set points {}
+  set bumps 0
+  set worst ""
+  for { set dx 0 } { $dx < $pitch } { incr dx } {
+    for { set dy 0 } { $dy < $pitch } { incr dy } {
+      lassign [feed_points $straps [expr { $die_west + $dx }] [expr { $die_south + $dy }]] count found
+      if { $worst eq "" || [llength $found] < [llength $points] } {
+        set worst [list $dx $dy]
+        set bumps $count
+        set points $found
+      }
+    }
+  }
   if { ![llength $points] } {
     error "bump_sources: no M9 strap of $net lies under a bump"
   }
   dict set sources $net $points
-  utl::info FLW 904 "bump_sources: $net has [llength $bumps] bumps and [llength $points] feed points"
+  utl::info FLW 904 "bump_sources: $net has $bumps bumps and [llength $points] feed points with the grid at\
+    [lindex $worst 0] [lindex $worst 1] um from the die's south-west corner, the fewest of every alignment"
 
   # Voltage sources for analyze_power_grid, one per point
   set stream [open $::env(SOURCES_DIR)/$net.vsrc w]

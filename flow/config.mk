@@ -43,8 +43,8 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1176
 # The outline is the one that 50% starting utilization and a 1.6 aspect ratio give the frozen netlist
 # (scripts/outline.tcl on 1_synth.odb), kept fixed so that the counts held for the ECO (floorplan_pre.tcl)
 # do not move it.
-export DIE_AREA            = 0 0 146.016 232.200
-export CORE_AREA           = 1.080 1.080 144.936 231.120
+export DIE_AREA            = 0 0 146.502 233.010
+export CORE_AREA           = 1.080 1.080 145.422 231.930
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl

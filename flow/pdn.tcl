@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+# M9 repeats each rail every 8 um, so that every 16 um bump pad lands on two straps of its rail wherever
+# the bump grid falls. At 10 um a pad could meet one, and the 1.1 die admits alignments with 8 bumps a rail.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 
 # DENSER M9 OVER THE MACRO COLUMNS
 # Most of the current is drawn by the macros, so each macro column gets one more VDD/VSS pair over its

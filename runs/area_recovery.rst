@@ -43,59 +43,70 @@ and 35 ps uncertainty. The 1.0.1 placed figures were read by the same script fro
      - -56.4 / -2,330
      - rejected, the ``xp33`` cells' weak drive fails setup at placement
    * - area-xp
-     - ``xp5`` and ``xp67`` freed, ``xp33`` barred
+     - every fractional drive but ``xp33`` freed
      - 10,265.8 (-11.0%)
      - +44.6 / 0
+     - rejected: the pattern left the ``xp25`` and ``xp2`` cells free, weaker than ``xp33``
+   * - area-xp-final
+     - ``xp5`` and ``xp67`` freed, ``xp33``, ``xp25`` and ``xp2`` barred
+     - 10,370.0 (-10.1%)
+     - -32.2 / -264.8
      - taken
+
+Run area-xp was first taken, but its ``*xp33*`` pattern left free the ``xp25`` and ``xp2`` cells too
+(NAND4xp25, NOR5xp2 and others, 4,928 cells and 462 um2 once placed), which are weaker than the ``xp33`` cells
+that the comment meant to bar, and they sat on the worst analyzer, fail-queue and subarray paths. Run
+area-xp-final bars them as well, and its netlist is the one of release 1.1.
 
 The change is one line of the Makefile's ``DONT_USE`` list, so the RTL, the ECO patch and the store's proof
 are untouched, and sign-off's ``equiv`` covers the new netlist. Its saving at the gate, as
-``check_utilization.tcl`` counts it, is 1,256.3 um2:
+``check_utilization.tcl`` counts it, is 1,152.5 um2:
 
 .. code-block:: text
 
    1.0.1  starting utilization 50.12%: 17817.1 um2 of 87198 synthesized instances
-   1.1    design area 16560.8 um2 of 86914 instances (scripts/outline.tcl), 10,208.7 um2 of standard cells
+   1.1    design area 16664.6 um2 of 87151 instances (scripts/outline.tcl), 10,312.5 um2 of standard cells
 
-10,208.7 um2 is 10.96% below 11,465.0 um2, so the gate is passed. The flops are the same 13,993, so the whole
-saving is in the logic: the enable multiplexers fell from 830.5 to 468.1 um2, the select multiplexers from
-365.4 to 299.9 and the other logic from 6,246.6 to 5,403.2. Every unit shrank except the spare rows, which
-are flops and gates only. The fail stores gave the most (473 um2 over four), then the subarray slices (231)
-and the access path (233).
+10,312.5 um2 is 10.05% below 11,465.0 um2, so the gate is passed. The flops are the same 13,993, so the whole
+saving is in the logic: the enable multiplexers fell from 830.5 to 490.2 um2, the select multiplexers from
+365.4 to 293.2 and the other logic from 6,246.6 to 5,492.2. Every unit shrank except the spare rows, which
+are flops and gates only. The fail stores gave the most (452 um2 over four), then the access path (211)
+and the subarray slices (221).
 
-Placed timing stays within 5% of the period of 1.0.1's in every group. The worst path moved from the
-analyzer's allocation update (+24.3 ps) to the analyzer's table update (+44.6 ps).
+At placement the worst path is the analyzer's table update at -32.2 ps, 56.5 ps below 1.0.1's +24.3 ps and
+so within 5% of the period. An ``AOI21xp5`` there drives 11.1 fF at 273 ps of slew, which the timing repair
+after the clock tree sizes up. Every other group keeps positive slack.
 
 .. list-table::
    :header-rows: 1
 
    * - Endpoints (setup, placed, SS)
      - 1.0.1 (ps)
-     - 1.1, run area-xp (ps)
+     - 1.1, run area-xp-final (ps)
    * - fail store
      - +112.9
-     - +111.4
+     - +113.0
    * - fail queue
      - +160.8
-     - +105.6
+     - +151.8
    * - subarray slices
      - +221.5
-     - +142.4
+     - +267.8
    * - analyzer
      - +24.3
-     - +44.6
+     - -32.2
    * - domain stage registers
      - +260.1
-     - +181.1
+     - +199.1
    * - router port
      - +447.4
-     - +420.1
+     - +400.7
    * - clock gate enables
      - +237.4
-     - +278.9
+     - +223.3
 
-The outline follows from the new netlist at 50% starting utilization and a 1.6:1 core: core 143.856 x
-230.040 um (2,664 sites, 852 rows, 50.04%), die 146.016 x 232.200 um, 33,904.9 um2, 6.9% smaller than
+The outline follows from the new netlist at 50% starting utilization and a 1.6:1 core: core 144.342 x
+230.850 um (2,673 sites, 855 rows, 50.01%), die 146.502 x 233.010 um, 34,136.4 um2, 6.3% smaller than
 1.0.1's 36,423.4 um2. It is fixed in ``flow/config.mk`` and ``signoff/bira_tile.toml`` holds it as a goal.
 
 The RTL was not changed. The places the area table points to, such as clock gates in front of the fail

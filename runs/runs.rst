@@ -506,3 +506,11 @@ make's command line, in a build folder of its own, on the 15-core machine. Place
      - +44.6 / 0
      - +8.2
      - 87,663
+   * - area-xp-final
+     - ``DONT_USE`` with ``*xp33*``, ``*xp25_*`` and ``*xp2_*`` in place of ``*xp*`` (commit of release 1.1's
+       freeze, 8 threads), die 146.502 x 233.010 um
+     - global and detailed placement
+     - 10,370.0
+     - -32.2 / -264.8
+     - +11.2
+     - 87,101

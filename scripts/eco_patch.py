@@ -890,51 +890,71 @@ def main():
             print(f"eco_patch: {instance}: from {eco_instance}: {len(patch.cells)} cells, {levels} levels added")
             trials[module_name].append((levels, len(patch.cells), patch, store))
         print(f"eco_patch: {instance}: {len(trials[module_name])} patches in {time.time() - started:.0f} s")
-    choices = list(itertools.product(*[trials[name] for name in module_names]))
-    fitting = [choice for choice in choices if sum(trial[1] for trial in choice) <= PATCH_CELL_BUDGET]
-    if fitting:
-        chosen = min(fitting, key=lambda choice: (sum(trial[0] for trial in choice), sum(trial[1] for trial in choice)))
-    else:
-        chosen = min(choices, key=lambda choice: sum(trial[1] for trial in choice))
-        print(f"eco_patch: WARNING no choice of patches stays within {PATCH_CELL_BUDGET} cells")
-
-    patches, report = {}, {}
-    for module_name, (levels, _, patch, store) in zip(module_names, chosen):
-        instance = instance_of(module_name)
-        patches[module_name] = patch
-        added = collections.Counter("register" if is_flop(cell[1]) else "inverter" if cell[3] == "inverter" else "logic"
-                                    for cell in patch.cells)
-        report[module_name] = {
-            "eco_module": patch.eco_module,
-            "changed_outputs": len(store.changed),
-            "rectification_points": len(store.points),
-            "added": dict(added), "added_total": len(patch.cells), "levels_added": levels,
-            "removed": len(patch.removed), "reconnected_pins": len(patch.reconnect),
-        }
-        print(f"eco_patch: {instance}: {len(store.changed)} outputs changed, {len(store.points)} points, "
-              f"{len(patch.cells)} cells added {dict(added)}, {levels} levels added, {len(patch.removed)} removed, "
-              f"{len(patch.reconnect)} pins reconnected, from {patch.eco_module}")
-
-    # OUTPUTS
+    # CHOICE AND PROOF
+    # Check vectors pass a patch only where they reach, so each chosen patch is proved, and a store whose
+    # patch fails its proof takes the next choice without it. Proofs are kept per store and donor.
     with open(arguments.base) as handle:
         lines = handle.readlines()
     netlist_path = os.path.join(arguments.out, "bira_tile_eco.v")
-    with open(netlist_path, "w") as handle:
-        handle.writelines(patched_verilog(lines, patches))
-    write_patch_json(os.path.join(arguments.out, "patch.json"), arguments, patches, report)
-    total = {key: sum(entry[key] for entry in report.values()) for key in TOTALS}
-    print(f"eco_patch: in all {total['added_total']} cells added, {total['removed']} removed, "
-          f"{total['reconnected_pins']} pins reconnected")
-
+    proof_folder = os.path.join(arguments.out, "proof")
+    proofs = {}
     status = 0
-    if not arguments.no_proof:
-        results = prove(libraries, os.path.abspath(arguments.eco), os.path.abspath(netlist_path), module_names,
-                        os.path.join(arguments.out, "proof"), arguments.threads)
+    while True:
+        choices = [choice for choice in itertools.product(*[trials[name] for name in module_names])
+                   if all(proofs.get((name, trial[2].eco_module), ("proven",))[0] == "proven"
+                          for name, trial in zip(module_names, choice))]
+        if not choices:
+            fail("no choice of patches is left whose every proof passes")
+        fitting = [choice for choice in choices if sum(trial[1] for trial in choice) <= PATCH_CELL_BUDGET]
+        if fitting:
+            chosen = min(fitting, key=lambda choice: (sum(trial[0] for trial in choice),
+                                                      sum(trial[1] for trial in choice)))
+        else:
+            chosen = min(choices, key=lambda choice: sum(trial[1] for trial in choice))
+            print(f"eco_patch: WARNING no choice of patches stays within {PATCH_CELL_BUDGET} cells")
+
+        patches, report = {}, {}
+        for module_name, (levels, _, patch, store) in zip(module_names, chosen):
+            instance = instance_of(module_name)
+            patches[module_name] = patch
+            added = collections.Counter("register" if is_flop(cell[1]) else "inverter" if cell[3] == "inverter"
+                                        else "logic" for cell in patch.cells)
+            report[module_name] = {
+                "eco_module": patch.eco_module,
+                "changed_outputs": len(store.changed),
+                "rectification_points": len(store.points),
+                "added": dict(added), "added_total": len(patch.cells), "levels_added": levels,
+                "removed": len(patch.removed), "reconnected_pins": len(patch.reconnect),
+            }
+            print(f"eco_patch: {instance}: {len(store.changed)} outputs changed, {len(store.points)} points, "
+                  f"{len(patch.cells)} cells added {dict(added)}, {levels} levels added, {len(patch.removed)} "
+                  f"removed, {len(patch.reconnect)} pins reconnected, from {patch.eco_module}")
+
+        with open(netlist_path, "w") as handle:
+            handle.writelines(patched_verilog(lines, patches))
+        write_patch_json(os.path.join(arguments.out, "patch.json"), arguments, patches, report)
+        total = {key: sum(entry[key] for entry in report.values()) for key in TOTALS}
+        print(f"eco_patch: in all {total['added_total']} cells added, {total['removed']} removed, "
+              f"{total['reconnected_pins']} pins reconnected")
+        if arguments.no_proof:
+            break
+
+        pending = [name for name in module_names if (name, patches[name].eco_module) not in proofs]
+        results = prove(libraries, os.path.abspath(arguments.eco), os.path.abspath(netlist_path), pending,
+                        proof_folder, arguments.threads)
+        failed = False
         for module_name, result, seconds, counts, log in results:
+            proofs[(module_name, patches[module_name].eco_module)] = (result, seconds, counts, log)
             print(f"eco_patch: proof {module_name}: {result} in {seconds:.0f} s, $equiv cells (all, proven, unproven) "
                   f"{counts} ({log})")
             if result != "proven":
-                status = 1
+                failed = True
+                kept = log[:-len(".log")] + f".from_{instance_of(patches[module_name].eco_module)}.failed.log"
+                os.replace(log, kept)
+                print(f"eco_patch: {instance_of(module_name)}: the patch from {patches[module_name].eco_module} "
+                      f"fails its proof (log {kept}), so it is left out of the next choice")
+        if not failed:
+            break
     if arguments.self_test:
         status |= self_test(arguments, libraries, library, lines, patches, module_names[0])
         status |= self_test_slave(arguments, libraries, slave_names[0])

@@ -118,10 +118,10 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
 
 # OUTLINE
-# The fixed outline of flow/config.mk, 146.016 x 232.200 um, under the specification's ceiling of 36,430 um2.
+# The fixed outline of flow/config.mk, 146.502 x 233.010 um, under the specification's ceiling of 36,430 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 33905
+max = 34137
 
 # GENERATED FILES
 [[rebuilt]]

@@ -140,10 +140,10 @@ except = [
 ]
 # END OF GENERATED EXCEPTIONS
 
-# The base revision's fixed outline, 146.016 x 232.200 um
+# The base revision's fixed outline, 146.502 x 233.010 um
 [[goal]]
 figure = "die_area_um2"
-max = 33905
+max = 34137
 
 [[goal]]
 figure = "eco_cells_added_or_moved"
