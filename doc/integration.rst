@@ -1,7 +1,7 @@
 Lauenburg-BIRA tile integration notes
 =====================================
 
-The tile is a hard block that the accelerator places 2,048 times. Its die is a 1.6:1 rectangle with the long edge west, 151.285 x 240.760 um (36,423.4 um2), fixed from the netlist at RTL freeze and the same in both revisions. The compute router abuts the west edge, and the host's AXI4-Lite interconnect, the clocks, the resets and scan reach the east edge. The north and south edges have no pins.
+The tile is a hard block that the accelerator places 2,048 times. Its die is a 1.6:1 rectangle with the long edge west, 146.502 x 233.010 um (34,136.4 um2) from release 1.1 on (151.285 x 240.760 um in release 1.0 and 1.0.1), fixed from the netlist at RTL freeze and the same in both revisions. The compute router abuts the west edge, and the host's AXI4-Lite interconnect, the clocks, the resets and scan reach the east edge. The north and south edges have no pins.
 
 The ports and their protocols are given in the Lauenburg-BIRA tile interface, and the design behind them in the Lauenburg-BIRA tile specification.
 
@@ -18,7 +18,7 @@ Edges and pins
    * - west
      - router request and response
      - 1,036
-     - in the order of the tile interface, section West pin order, on M4, 0.192 um apart
+     - in the order of the tile interface, section West pin order, on M4, spread over the core height on the 48 nm tracks, at least 0.168 um apart
    * - east
      - ``clk``, ``rst_n``, ``aclk``, ``aresetn``
      - 4
@@ -67,7 +67,7 @@ Power
 -----
 
 - The tile has one always-on domain with the supply nets VDD and VSS. It takes its supply on M9 from the accelerator's bumps.
-- We assume bump landings on a 50 um pitch for each rail with a 16 um pad footprint, landing on the tile's M9 straps. The straps of each rail repeat at less than the footprint, so each landing meets a strap of its rail. A different bump pitch or footprint needs the tile's drop analysed again with those feed points.
+- We assume bump landings on a 50 um pitch for each rail with a 16 um pad footprint, landing on the tile's M9 straps. From release 1.1 the M9 straps of each rail repeat every 8 um, so each landing meets two straps of its rail, and the drop is signed off at the alignment of the bump grid that leaves each rail the fewest landings (8), so it holds wherever the grid falls on the tile. A different bump pitch or footprint needs the tile's drop analysed again with those feed points.
 - The tile draws about 85 mW at TT (0.7 V), about 121 mA per rail, of which about 64 mW is the 17 macros with 1.5 mW added to each. This rests on the macros' typical-only model and on the cell estimate, so it is an estimate. The measured power on the sustained workload is in runs/.
 - The static drop inside the tile is at most 3% per rail (21 mV at 0.7 V), counted from the M9 landing points to the cells and macro pins. Drops add across levels, so the drop in the package, the bumps and any chip-level grid above the tile's M9 must fit the chip's share of its budget.
 

@@ -395,7 +395,7 @@ Power
 
 The grid has M1 and M2 rails, M5 straps over the rows and the macros (reaching the macros' M4 supply pins), connections on M6 and M7, and an M8/M9 mesh that is denser over the macro columns, where most of the current is drawn. M8 and M9 carry only power.
 
-The accelerator feeds the tile from its bumps onto our M9. We assume bump landings on a 50 um pitch for each rail with a 16 um pad footprint. The M9 straps of each rail repeat at less than 16 um, so that each footprint lands on a strap of its rail wherever the bump grid falls. Sign-off gets the feed as points on the M9 straps under each footprint, not as whole straps. Over about 137 x 219 um that gives 8 to 15 landings per rail, depending on how the bump grid falls.
+The accelerator feeds the tile from its bumps onto our M9. We assume bump landings on a 50 um pitch for each rail with a 16 um pad footprint. The M9 straps of each rail repeat at less than 16 um, so that each footprint lands on a strap of its rail wherever the bump grid falls. Sign-off gets the feed as points on the M9 straps under each footprint, not as whole straps. Over about 137 x 219 um that gives 8 to 15 landings per rail, depending on how the bump grid falls. The tile repeats across the array at its own pitch, so every alignment occurs. Sign-off therefore takes each rail at the alignment of the bump grid, in 1 um steps, that leaves it the fewest feed points. On the 1.1 die that is 8 bumps a rail, and M9 repeats each rail every 8 um, so that each 16 um footprint lands on two straps of its rail (144 feed points a rail). Release 1.0.1 was fed at the centred alignment with 10 um M9 pitch.
 
 The static drop is at most 3% per rail, that is 21 mV at the typical 0.7 V, with each macro taken at 1.5 mW. Sign-off adds the 1.5 mW to the power that the macro's Liberty already gives, which is 2 x 1.345 pJ of clock-pin energy per cycle, about 2.3 mW at 850 MHz, because the macros are clocked in each cycle of the workload. The 17 macros thus draw about 64 mW. With about 20 mW of standard cells we size the grid for about 85 mW at TT, or about 121 mA per rail and 8 to 15 mA per landing. These figures rest on the typical-only macro model and the cell estimate, so they are estimates. We check the grid with ``analyze_power_grid`` at the floorplan, and sign-off measures the drop at the workload's power.
 
