@@ -1,7 +1,7 @@
 Design review
 =============
 
-The tile's architecture was worked through case by case before design work, against area and pin counts, timing budgets across boundaries and corners, clocking, the power grid and the design's hazards. Rows 1 to 13 are the findings of that review. Rows 14 to 18 come from a second reading of the same architecture. Each fix is now part of the Lauenburg-BIRA tile specification or the Lauenburg-BIRA tile interface. Rows 19 to 26 come from a review of the first routed tile (run route-2) and of its tests, and their fixes are in the flow and the testbench.
+The tile's architecture was worked through case by case before design work, against area and pin counts, timing budgets across boundaries and corners, clocking, the power grid and the design's hazards. Rows 1 to 13 are the findings of that review. Rows 14 to 18 come from a second reading of the same architecture. Each fix is now part of the Lauenburg-BIRA tile specification or the Lauenburg-BIRA tile interface. Rows 19 to 26 come from a review of the first routed tile (run route-2) and of its tests, and their fixes are in the flow and the testbench. Rows 30 to 42 come from a review of release 1.1's plan (outline, channel and column widths, west pin pitch, the grid's feed points and drop, the ECO's space and the clock gates' enables) against the requirements, made before its layout. The review read the plan and placed database of the first 1.1 freeze; a detailed route of that plan was running meanwhile and was stopped, and layout started again from the corrected freeze.
 
 The runs named in the last column exist and pass, except the ECO sign-off run and the whole sign-off run in both modes, which come with the ECO and the routed tile and are the planned cover of their rows.
 
@@ -169,3 +169,71 @@ The main testbench cannot plant faults in spare-row flops, because they are flop
      - major
      - The ECO's store compares the base count beside its increment, each store takes the patch of the ECO netlist that adds the fewest levels within 290 cells, and the layout stage sizes the new cells and swaps base cells on failing paths to SLVT twins (-2.7 ps on placement parasitics).
      - store proof on the patched pair; ECO bench; runs/eco_layout.rst, trials A to E
+   * - 30
+     - Sign-off fed the grid at the centred bump alignment only, but the tile repeats across the array at its own pitch, so every alignment of the 50 um bump grid occurs. At the alignment that leaves a rail the fewest landings (8 bumps), with M9 repeating each rail every 10 um, the floorplan grid check read over the 3% limit.
+     - serious
+     - M9 repeats each rail every 8 um, so a 16 um footprint lands on two straps of its rail, and ``flow/bump_sources.tcl`` feeds sign-off at the alignment, in 1 um steps, with the fewest feed points for each rail (8 bumps, 144 points a rail on the 1.1 die).
+     - * grid analysis at the floorplan (``make power-grid``), layout-1.1
+       * signoff run (ir), signoff-1.1
+   * - 31
+     - The ECO patch for domain 3's store, copied from the store of domain 1 or 2 as donor, failed its equivalence proof on the 1.1 netlist (10 and 26 points unproven).
+     - serious
+     - ``scripts/eco_patch.py`` proves each chosen patch and, when the proof fails, drops that donor and takes the store's next choice.
+     - * ``make eco-patch eco-prove``, eco-1.1
+       * ECO sign-off run (equivalence), signoff-1.1
+   * - 32
+     - The first 1.1 freeze freed every fractional drive but xp33, which left the xp25 and xp2 cells free, weaker than the xp33 that the list meant to bar.
+     - moderate
+     - xp25 and xp2 are barred with xp33, and the outline is computed again from that netlist (146.502 x 233.010 um).
+     - run area-xp-final
+   * - 33
+     - The clock gates' enables are timed on ideal clocks at placement, and the tree brings each gate's clock in earlier than its registers', so an enable loses 133 to 273 ps after the tree; the store and global-row gates keep an estimated 36 to 68 ps.
+     - moderate
+     - None in the plan. Setup repair after the tree includes the gates' enable pins, and the reading after the tree decides.
+     - * post-tree setup reading, layout-1.1
+       * signoff run (setup), signoff-1.1
+   * - 34
+     - The stores placed at about 57 to 58% density, and the middle column gets 75% of the width that its content needs at 60%, so the ECO's space beside each store gate is 38 to 46 um2.
+     - moderate
+     - None in the floorplan: the outline follows from 50% starting utilization and 1.6:1, and the middle column takes all the width that the die lost. The ECO's layout decides whether the space serves (at most 300 cells added or moved, none of the base moved).
+     - ECO layout, eco-1.1
+   * - 35
+     - 357 pins read more than 200 ps of slew at placement.
+     - moderate
+     - None in the plan: slew repair at global route aims 40% under the limit, as in 1.0.1 (row 20).
+     - signoff run (electrical), signoff-1.1
+   * - 36
+     - The analyzer group lost its placed margin against 1.0.1 (+24.3 to -32.2 ps), on an AOI21xp5 driving 11.1 fF with 273 ps of slew.
+     - minor
+     - None in the plan: the placed figure is within 5% of the period, and setup repair after the tree works on it.
+     - post-tree setup reading, layout-1.1
+   * - 37
+     - The channels would need about 18 um at 60% density but stay at their 15 um cap.
+     - minor
+     - Accepted as in 1.0.1, where the channels at the same cap routed without overflow. Global route on the 1.1 plan decides.
+     - global route overflow, layout-1.1
+   * - 38
+     - The east strip is about 30% full.
+     - minor
+     - None: its width is the floor beside the global macro's channel, not set by its content.
+     - none needed
+   * - 39
+     - The specification stated the router pins 0.192 um apart; on the 1.1 west edge two pins stand at least 0.168 um apart after rounding to the 48 nm tracks.
+     - minor
+     - The specification and the integration notes state the 0.168 um.
+     - ``make check-floorplan``, layout-1.1
+   * - 40
+     - 416 port registers were placed outside the west strip.
+     - minor
+     - None in the plan: port timing is budgeted from the port registers' mean arrival and their spread, which sign-off checks.
+     - signoff run (clocks), signoff-1.1
+   * - 41
+     - The grid builder warned of 10 missing vias, in band 0 at a macro halo on VSS M6.
+     - minor
+     - None in the plan; the drop and the deck's rules on the grid are signed off.
+     - signoff run (ir, drc), signoff-1.1
+   * - 42
+     - The outline was checked against the manufacturing grid, the rows and the 1.6:1 ratio.
+     - none (no failing case)
+     - None needed.
+     - ``scripts/outline.tcl``; signoff run (size), signoff-1.1
