@@ -77,17 +77,21 @@ Known weaknesses
   not known. ``flow/eco_incremental_trial.tcl`` is the earliest trial outside the flow
   (``runs/eco_route_trial.rst``). The threshold-voltage ECO's guards fail on the planted faults of
   ``make eco-guard-test`` (a moved cell, an added cell, a cell that is no Vt twin, a lost wire).
-- The ECO netlist patch (``scripts/eco_patch.py``) adds 276 cells, 16 of them flops, against the
-  specification's estimate of 136. Its net matching is by simulation, each store's patch is proved
-  against the ECO-synthesized store it was cut from, and sign-off's ``equiv`` proves the patched netlist
-  against the patched RTL. Its choice among the four ECO store netlists counts logic levels of the
+- The ECO netlist patch (``scripts/eco_patch.py``) adds 283 cells on release 1.1's netlist (276 on
+  1.0.1's), 16 of them flops, against the specification's estimate of 136. Its net matching is by
+  simulation on random and simulated vectors, each store's patch is proved against the ECO-synthesized
+  store of the same domain, and sign-off's ``equiv`` proves the patched netlist against the patched RTL.
+  The vectors miss states: on 1.1's netlist domain 3's patches from domains 1, 2 and 3 failed their proofs
+  (10, 26 and 10 points unproven). A failed proof now yields a counterexample from a SAT miter with the
+  registers exposed, and the patch is computed again with it; in run eco-1.1 the patch from domain 2 then
+  passed with one counterexample (49 cells), while the one from domain 1 grew from 90 to 169 cells. Its choice among the four ECO store netlists counts logic levels of the
   synthesized netlists, not placed delays.
 - Gate-level simulation of the routed netlist passes all 22 items, the bench run ``review`` included; the
   ``shift_exit`` flops of commit d1a353a block the macro write on the first edge after scan shifting that
   failed on the clock-tree netlist before the freeze. The clock-tree netlist of the frozen RTL also
   passed (22 of 22) in a scratch configuration.
-- The channels are 15 um wide against about 19 um of their own logic, and the middle column 47 um against
-  about 60 um, so both run dense.
+- The channels are 15 um wide against about 18 um of their own logic at 60% density, and the middle
+  column 42.2 um against 56.3 um on the 1.1 die (47 um against about 60 um in 1.0.1), so both run dense.
 - The sign-off draw's mutants are all caught with the probe bench (30 of 30 and 20 of 20), and at
   ``--release``, where only the main bench counts, the draw is 29 of 30. The survivor is the fail store's
   clock gate with its clock input inverted. The store's flops then update at the falling edge, half a cycle

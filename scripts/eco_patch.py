@@ -39,6 +39,9 @@ TOTALS = ("added_total", "removed", "reconnected_pins")
 # The ECO may add or move 300 cells, and the layout stage can add a tie cell to a store.
 PATCH_CELL_BUDGET = 290
 
+# A store's patch from one donor is computed again at most this often from its proof's counterexamples
+COUNTEREXAMPLE_ROUNDS = 4
+
 SNAPSHOT_CYCLES = (12, 48, 96, 192)
 DENSITIES = (0.0, 0.05, 0.5, 0.95, 1.0)
 
@@ -787,12 +790,77 @@ def prove(libraries, gold, gate, module_names, folder, threads):
         return list(pool.map(run, module_names))
 
 
+def counterexample(libraries, gold, gate, module_name, eco, folder):
+    # A failed induction step means that some state and input give different next states or outputs. With
+    # every register turned into an input and an output (expose -evert-dff), a SAT miter of the two
+    # netlists finds one such state and input, which the vectors then include. Each register's exposed
+    # input is its QN value, as in the simulation.
+    os.makedirs(folder, exist_ok=True)
+    label = instance_of(module_name)
+    json_path = os.path.join(folder, f"{label}.json")
+    if os.path.exists(json_path):
+        os.remove(json_path)
+    script = proof_script(libraries, gold, gate, module_name).split("\n")
+    script = script[:script.index("design -copy-from gold -as gold gold")]
+    script += ["design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
+               "expose -evert-dff gold", "expose -evert-dff gate", "setattr -mod -unset keep_hierarchy *",
+               "miter -equiv -flatten -make_outputs -ignore_gold_x gold gate miter", "hierarchy -top miter",
+               f"sat -prove trigger 0 -dump_json {json_path} -timeout 1800 miter"]
+    script_path = os.path.join(folder, f"{label}.ys")
+    log_path = os.path.join(folder, f"{label}.log")
+    with open(script_path, "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    subprocess.run(["yosys", "-q", "-l", log_path, "-s", script_path], capture_output=True, text=True)
+    log = open(log_path).read() if os.path.exists(log_path) else ""
+    if "SAT proof finished - model found: FAIL!" not in log or not os.path.exists(json_path):
+        fail(f"{label}: the proof failed but the miter gave no counterexample ({log_path})")
+    flop_of_port = {}
+    for name, cell in eco.flops.items():
+        for port, data in eco.ports.items():
+            if data["bits"] == [cell["connections"]["QN"][0]]:
+                flop_of_port[port] = name
+    example = {}
+    for signal in json.load(open(json_path))["signal"]:
+        name = signal["name"]
+        if not name.startswith("in_"):
+            continue
+        name = name[3:]
+        wave = signal["wave"][0]
+        bits = signal["data"][0][::-1] if wave == "=" else wave
+        if name.endswith(".IQN.q") or name.endswith(".q"):
+            flop = name[:-len(".IQN.q")] if name.endswith(".IQN.q") else flop_of_port.get(name[:-len(".q")])
+            if flop not in eco.flops or len(bits) != 1:
+                fail(f"{label}: counterexample signal {signal['name']} names no register")
+            example[("flop", flop)] = int(bits)
+        elif name in eco.ports:
+            for index, bit in enumerate(bits):
+                example[("port", name, index)] = int(bit)
+        else:
+            fail(f"{label}: counterexample signal {signal['name']} is neither a port nor a register")
+    missing = [key for key in eco.sources.values() if key not in example and key[1] != CLOCK_PORT]
+    if missing:
+        fail(f"{label}: the counterexample leaves {len(missing)} sources open, such as {missing[:3]}")
+    return example
+
+
 # MAIN
-def patch_store(instance, base, eco, library, seed_number):
+def patch_store(instance, base, eco, library, seed_number, counterexamples=()):
     seed = f"{seed_number}/{instance}"
     new_registers = {("flop", name) for name in eco.flops if name not in base.flops}
     vectors, width = stimulus(eco, random.Random(seed), 1024, 2048, new_registers)
     check_vectors, check_width = stimulus(eco, random.Random(seed + "/check"), 4096, 16384, new_registers)
+    # Each counterexample of a failed proof joins both sets, with one vector for each source bit flipped
+    # around it, so that the patch is computed again on the states that the random vectors missed.
+    for example in counterexamples:
+        for folder in ("vectors", "check"):
+            target, target_width = (vectors, width) if folder == "vectors" else (check_vectors, check_width)
+            for key in target:
+                target[key] |= example.get(key, 0) << target_width
+            target, target_width = neighbourhood(target, target_width + 1, [target_width])
+            if folder == "vectors":
+                vectors, width = target, target_width
+            else:
+                check_vectors, check_width = target, target_width
     check = StoreEco(instance, base, eco, check_vectors, check_width)
     added_vectors = 0
 
@@ -898,6 +966,7 @@ def main():
     netlist_path = os.path.join(arguments.out, "bira_tile_eco.v")
     proof_folder = os.path.join(arguments.out, "proof")
     proofs = {}
+    counterexamples = {}
     status = 0
     while True:
         choices = [choice for choice in itertools.product(*[trials[name] for name in module_names])
@@ -949,10 +1018,31 @@ def main():
                   f"{counts} ({log})")
             if result != "proven":
                 failed = True
-                kept = log[:-len(".log")] + f".from_{instance_of(patches[module_name].eco_module)}.failed.log"
+                donor = patches[module_name].eco_module
+                kept = log[:-len(".log")] + f".from_{instance_of(donor)}.failed.log"
                 os.replace(log, kept)
-                print(f"eco_patch: {instance_of(module_name)}: the patch from {patches[module_name].eco_module} "
-                      f"fails its proof (log {kept}), so it is left out of the next choice")
+                examples = counterexamples.setdefault((module_name, donor), [])
+                if module_name in store_names and len(examples) < COUNTEREXAMPLE_ROUNDS:
+                    # The patch is computed again with the proof's counterexample among its vectors, and
+                    # proved again.
+                    examples.append(counterexample(libraries, os.path.abspath(arguments.eco),
+                                                   os.path.abspath(netlist_path), module_name,
+                                                   eco_netlists[donor],
+                                                   os.path.join(proof_folder, "counterexamples",
+                                                                f"{len(examples)}_from_{instance_of(donor)}")))
+                    base = Netlist(base_modules[module_name], library)
+                    patch, store = patch_store(instance_of(module_name), base, eco_netlists[donor], library,
+                                               arguments.seed, examples)
+                    patch.eco_module = donor
+                    trials[module_name] = [trial for trial in trials[module_name] if trial[2].eco_module != donor]
+                    trials[module_name].append((patch.depth(), len(patch.cells), patch, store))
+                    del proofs[(module_name, donor)]
+                    print(f"eco_patch: {instance_of(module_name)}: the patch from {donor} fails its proof (log "
+                          f"{kept}); computed again with {len(examples)} counterexample(s): {len(patch.cells)} "
+                          f"cells, {patch.depth()} levels added")
+                    continue
+                print(f"eco_patch: {instance_of(module_name)}: the patch from {donor} fails its proof (log {kept}), "
+                      f"so it is left out of the next choice")
         if not failed:
             break
     if arguments.self_test:
