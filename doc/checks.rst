@@ -82,7 +82,7 @@ Known weaknesses
   simulation on random and simulated vectors, each store's patch is proved against the ECO-synthesized
   store of the same domain, and sign-off's ``equiv`` proves the patched netlist against the patched RTL.
   The vectors miss states: on 1.1's netlist domain 3's patches from all four donors failed their proofs
-  (from domains 1, 2 and 3 with 10, 26 and 10 points unproven). A failed proof now yields a counterexample from a SAT miter with the
+  (points left unproven: 10 from domain 0, 10 from domain 1, 26 from domain 2, 10 from domain 3). A failed proof now yields a counterexample from a SAT miter with the
   registers exposed, and the patch is computed again with it; in run eco-1.1 the patch from domain 2 then
   passed with one counterexample (49 cells), while the one from domain 1 grew from 90 to 169 cells. Its choice among the four ECO store netlists counts logic levels of the
   synthesized netlists, not placed delays.
