@@ -84,7 +84,7 @@ Known weaknesses
   The vectors miss states: on 1.1's netlist domain 3's patches from all four donors failed their proofs
   (points left unproven: 10 from domain 0, 10 from domain 1, 26 from domain 2, 10 from domain 3). A failed proof now yields a counterexample from a SAT miter with the
   registers exposed, and the patch is computed again with it; in run eco-1.1 the patch from domain 2 then
-  passed with one counterexample (49 cells), while the one from domain 1 grew from 90 to 169 cells. Its choice among the four ECO store netlists counts logic levels of the
+  passed with one counterexample (49 cells), while the one from domain 1 grew from 90 to 166 cells. Its choice among the four ECO store netlists counts logic levels of the
   synthesized netlists, not placed delays.
 - Gate-level simulation of the routed netlist passes all 22 items, the bench run ``review`` included; the
   ``shift_exit`` flops of commit d1a353a block the macro write on the first edge after scan shifting that

@@ -178,7 +178,7 @@ The main testbench cannot plant faults in spare-row flops, because they are flop
    * - 31
      - The ECO patch for domain 3's store, copied from the store of domain 1 or 2 as donor, failed its equivalence proof on the 1.1 netlist (10 and 26 points unproven).
      - serious
-     - ``scripts/eco_patch.py`` proves each chosen patch. When a proof fails, a SAT miter of the two netlists with every register exposed gives a state and input on which they differ, the patch is computed again with that counterexample and its neighbours among the vectors, and it is proved again (at most four counterexamples per donor). Only then is the donor left out. In run eco-1.1 domain 3's patch from domain 2 failed with 26 points unproven, and with one counterexample gave 49 cells that were proved.
+     - ``scripts/eco_patch.py`` proves each chosen patch. When a proof fails, a SAT miter of the two netlists with every register exposed gives a state and input on which they differ, the patch is computed again with that counterexample among the vectors, and it is proved again (at most six counterexamples per donor). Only then is the donor left out. In run eco-1.1 domain 3's patch from domain 2 failed with 26 points unproven, and with one counterexample gave 49 cells that were proved.
      - * ``make eco-patch eco-prove``, eco-1.1
        * ECO sign-off run (equivalence), signoff-1.1
    * - 32

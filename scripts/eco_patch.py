@@ -40,7 +40,7 @@ TOTALS = ("added_total", "removed", "reconnected_pins")
 PATCH_CELL_BUDGET = 290
 
 # A store's patch from one donor is computed again at most this often from its proof's counterexamples
-COUNTEREXAMPLE_ROUNDS = 4
+COUNTEREXAMPLE_ROUNDS = 6
 
 SNAPSHOT_CYCLES = (12, 48, 96, 192)
 DENSITIES = (0.0, 0.05, 0.5, 0.95, 1.0)
@@ -849,18 +849,16 @@ def patch_store(instance, base, eco, library, seed_number, counterexamples=()):
     new_registers = {("flop", name) for name in eco.flops if name not in base.flops}
     vectors, width = stimulus(eco, random.Random(seed), 1024, 2048, new_registers)
     check_vectors, check_width = stimulus(eco, random.Random(seed + "/check"), 4096, 16384, new_registers)
-    # Each counterexample of a failed proof joins both sets, with one vector for each source bit flipped
-    # around it, so that the patch is computed again on the states that the random vectors missed.
+    # Each counterexample of a failed proof joins both sets as one vector, so that the patch is computed
+    # again on the state that the random vectors missed. A vector for each source bit flipped around it, as
+    # the AXI slave's search uses, grew domain 3's patch from domain 1 from 90 to 169 cells, over the budget.
     for example in counterexamples:
-        for folder in ("vectors", "check"):
-            target, target_width = (vectors, width) if folder == "vectors" else (check_vectors, check_width)
-            for key in target:
-                target[key] |= example.get(key, 0) << target_width
-            target, target_width = neighbourhood(target, target_width + 1, [target_width])
-            if folder == "vectors":
-                vectors, width = target, target_width
-            else:
-                check_vectors, check_width = target, target_width
+        for key in vectors:
+            vectors[key] |= example.get(key, 0) << width
+        for key in check_vectors:
+            check_vectors[key] |= example.get(key, 0) << check_width
+        width += 1
+        check_width += 1
     check = StoreEco(instance, base, eco, check_vectors, check_width)
     added_vectors = 0
 
