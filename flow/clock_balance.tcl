@@ -89,3 +89,75 @@ proc ::bira_report_latency { clocks corners } {
     }
   }
 }
+
+# GATED BRANCHES
+# Mean arrival of the registers whose names start with prefix, at one corner
+proc ::bira_mean_arrival_of { clock prefix corner } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set sum 0.0
+  set count 0
+  dict for {pin times} $pins {
+    # Names may carry escaped brackets.
+    if { [string first $prefix [string map {\\ ""} [sta::get_full_name $pin]]] == 0 && [dict exists $times $corner] } {
+      set sum [expr { $sum + [dict get $times $corner] }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    error "bira_mean_arrival_of: no register of $clock starts with $prefix"
+  }
+  return [list [sta::time_sta_ui [expr { $sum / $count }]] $count]
+}
+
+# The tree builder balances a gated branch against the ungated tree only coarsely. Cells after the gate's
+# output delay its branch until the mean arrival of the registers named by prefix reaches that of the
+# registers named by target_prefix, to within half of the last cell's step. Returns the number of cells.
+proc ::bira_delay_gated_branch { gate_name prefix target_prefix master_name clock corner limit } {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  if { $gate eq "NULL" } {
+    error "bira_delay_gated_branch: no instance $gate_name"
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "bira_delay_gated_branch: no master $master_name"
+  }
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  lassign [$gate getLocation] x y
+  lassign [::bira_mean_arrival_of $clock $prefix $corner] arrival registers
+  lassign [::bira_mean_arrival_of $clock $target_prefix $corner] target target_registers
+  puts [format "clock balance: %s, %d registers at mean %.1f, %d of %s at mean %.1f" $gate_name $registers \
+    $arrival $target_registers $target_prefix $target]
+  set count 0
+  set step 0.0
+  while { $target - $arrival > 0.5 * $step } {
+    if { $count >= $limit } {
+      error "bira_delay_gated_branch: $limit cells did not bring $prefix to the mean of $target_prefix"
+    }
+    set name "[string map {\\ "" / _ . _ [ _ ] _} $gate_name]_delay_$count"
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    foreach load [$net getITerms] {
+      if { $load ne $output } {
+        $load disconnect
+        $load connect $branch
+      }
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $branch
+    set net $branch
+    set output [$inst findITerm Y]
+    incr count
+    estimate_parasitics -placement
+    set before $arrival
+    lassign [::bira_mean_arrival_of $clock $prefix $corner] arrival registers
+    lassign [::bira_mean_arrival_of $clock $target_prefix $corner] target target_registers
+    set step [expr { $arrival - $before }]
+    puts [format "clock balance: %s adds %.1f, mean %.1f against %.1f" $master_name $step $arrival $target]
+  }
+  return $count
+}

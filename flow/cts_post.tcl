@@ -142,6 +142,22 @@ puts "cts_post: $split_count leaf buffers added and $moved_count moved for regis
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 ::bira_delay_clock_root aclk {HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} core_clk axi_clk slow 40
+
+# STORE CLOCK BRANCHES (trial, off unless BIRA_STORE_CLOCK_BALANCE is 1)
+# Each fail store sits behind its domain's clock gate, and the tree builder clocked it apart from the
+# ungated register tree: in release 1.1 at SS the store register that ends the worst path arrived at 218 ps
+# against 326 ps at the fail queue register that starts it. Every path out of a store keeps at least
+# 190 ps of setup slack on the routed tile. The trial brings each store's mean arrival up to its fail
+# queue's with delay cells after the store gate. It moved the stores of domains 0 and 1 by 26 and 69 ps,
+# and none in domains 2 and 3, whose stores already arrive after their queues on average, so it does not
+# reach the ECO's failing path in domain 3 (runs/layout_1_1.rst, run store-skew-1). The flow leaves it off.
+if { [info exists ::env(BIRA_STORE_CLOCK_BALANCE)] && $::env(BIRA_STORE_CLOCK_BALANCE) == 1 } {
+  foreach domain {0 1 2 3} {
+    ::bira_delay_gated_branch "g_domain\\\[$domain\\\].u_domain/u_store_gate/u_gate" \
+      "g_domain\[$domain\].u_domain/u_fail_store/" "g_domain\[$domain\].u_domain/u_fail_queue/" \
+      BUFx2_ASAP7_75t_SL core_clk slow 12
+  }
+}
 ::bira_report_latency {core_clk axi_clk} {slow fast}
 
 # PORT BUDGETS AFTER THE TREE
