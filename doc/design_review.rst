@@ -3,7 +3,7 @@ Design review
 
 The tile's architecture was worked through case by case before design work, against area and pin counts, timing budgets across boundaries and corners, clocking, the power grid and the design's hazards. Rows 1 to 13 are the findings of that review. Rows 14 to 18 come from a second reading of the same architecture. Each fix is now part of the Lauenburg-BIRA tile specification or the Lauenburg-BIRA tile interface. Rows 19 to 26 come from a review of the first routed tile (run route-2) and of its tests, and their fixes are in the flow and the testbench. Rows 30 to 42 come from a review of release 1.1's plan (outline, channel and column widths, west pin pitch, the grid's feed points and drop, the ECO's space and the clock gates' enables) against the requirements, made before its layout. The review read the plan and placed database of the first 1.1 freeze; a detailed route of that plan was running meanwhile and was stopped, and layout started again from the corrected freeze.
 
-The runs named in the last column exist and pass, except the ECO sign-off run and the whole sign-off run in both modes, which come with the ECO and the routed tile and are the planned cover of their rows.
+The runs named in the last column exist and pass, except the ECO sign-off run and the whole sign-off run in both modes, which come with the ECO and the routed tile and are the planned cover of their rows. For rows 30 to 42, runs layout-1.1 and signoff-1.1 (the 1.1 base tile's layout and its sign-off run at the record bars) exist and pass; run eco-1.1 exists and misses setup, and the 1.1 ECO revision's sign-off run has not been made, so the rows that name it are not yet covered (``runs/layout_1_1.rst``).
 
 The main testbench cannot plant faults in spare-row flops, because they are flops and not macro cells. The probe bench forces stuck bits onto them, and its spare_rows run holds the spare-row fault case of row 3 on the RTL.
 
@@ -176,11 +176,11 @@ The main testbench cannot plant faults in spare-row flops, because they are flop
      - * grid analysis at the floorplan (``make power-grid``), layout-1.1
        * signoff run (ir), signoff-1.1
    * - 31
-     - The ECO patch for domain 3's store, copied from the store of domain 1 or 2 as donor, failed its equivalence proof on the 1.1 netlist (10 and 26 points unproven).
+     - The ECO patch for domain 3's store failed its equivalence proof on the 1.1 netlist from every donor store (10, 10, 26 and 10 points unproven from domains 0 to 3).
      - serious
      - ``scripts/eco_patch.py`` proves each chosen patch. When a proof fails, a SAT miter of the two netlists with every register exposed gives a state and input on which they differ, the patch is computed again with that counterexample among the vectors, and it is proved again (at most six counterexamples per donor). Only then is the donor left out. In run eco-1.1 domain 3's patch from domain 2 failed with 26 points unproven, and with one counterexample gave 49 cells that were proved.
-     - * ``make eco-patch eco-prove``, eco-1.1
-       * ECO sign-off run (equivalence), signoff-1.1
+     - * ``make eco-patch eco-prove``, run eco-1.1 (all five patches proved)
+       * the 1.1 ECO revision's sign-off run (equivalence), not yet made
    * - 32
      - The first 1.1 freeze freed every fractional drive but xp33, which left the xp25 and xp2 cells free, weaker than the xp33 that the list meant to bar.
      - moderate
@@ -196,7 +196,7 @@ The main testbench cannot plant faults in spare-row flops, because they are flop
      - The stores placed at about 57 to 58% density, and the middle column gets 75% of the width that its content needs at 60%, so the ECO's space beside each store gate is 38 to 46 um2.
      - moderate
      - None in the floorplan: the outline follows from 50% starting utilization and 1.6:1, and the middle column takes all the width that the die lost. The ECO's layout decides whether the space serves (at most 300 cells added or moved, none of the base moved).
-     - ECO layout, eco-1.1
+     - ECO layout, run eco-1.1: 287 cells added and none moved, but setup misses by 65.4 ps on placement parasitics (open)
    * - 35
      - 357 pins read more than 200 ps of slew at placement.
      - moderate

@@ -47,8 +47,10 @@ Clocks
   at the same mean insertion delay. In the base tile of release 1.0 (run release-1) the mean arrival at the
   registers is 276 ps for ``clk`` and 286 ps for ``aclk`` at SS, 211 and 207 ps at TT, and 177 and
   163 ps at FF. The chain scales less than the core tree between corners, which is why ``aclk`` arrives
-  14 ps ahead at FF. The chip's clock tree sees two BUFx12 inputs at ``clk`` and one BUFx2 input at
-  ``aclk``, and must deliver the two edges aligned at the pins.
+  14 ps ahead at FF. In release 1.1's base tile (run signoff-1.1) the chain is one BUFx2 and three
+  HB4xp67, and the mean arrivals are 279 and 289 ps at SS, 213 and 208 ps at TT, and 177 and 162 ps at FF.
+  The chip's clock tree sees two BUFx12 inputs at ``clk`` and one BUFx2 input at ``aclk``, and must
+  deliver the two edges aligned at the pins.
 
 Resets and start-up
 -------------------
@@ -136,6 +138,8 @@ Revisions
 Release 1.0 (commit ec3842a) ships both revisions, each with its routed database, GDS and the views above. The release run, release-1, built both from a clean checkout by ``make signoff RELEASE=1``. Both give SIGNOFF PASS at the release bars (30 checks passed for ``bira_tile``, 29 for ``bira_tile_eco``), and the views of both were written and read back. The figures in this section are from release-1.
 
 Release 1.0.1 (commit c8017dc) ships the same two layouts: its release run, release-1.0.1, built both again from a clean checkout by ``make signoff RELEASE=1``, and both revisions' ``6_final.def`` are byte for byte release-1's. Both give SIGNOFF PASS at the release bars with the same counts, and every hand-off view was written and read back with release-1's figures (``runs/release_1_0_1.rst``). It changes how the ECO is judged (its frozen comparison names each removed cell) and how both are built, not what is handed off.
+
+Release 1.1 is in preparation and not released. It changes the footprint and nothing else that the integrator sees: the die becomes 146.502 x 233.010 um (34,136.4 um2), and with it the pin positions along the same edges in the same order (west pins at least 0.168 um apart), the M9 straps (every 8 um per rail) and the clock insertion given above. Ports, protocols, registers, reset values, the REVISION values, the port budgets, the clock and power assumptions and the list of views stay as in release 1.0.1. Its base tile is signed off at the record bars (run signoff-1.1) and its views were written and read back (``rtr_rdata[0]`` clock-to-output 433.4 / 331.1 / 274.7 ps at SS / TT / FF, against 359.8 / 274.8 / 227.7 ps in release 1.0.1, within the same port budget); its ECO revision is not yet signed off. Until release 1.1 is made, place release 1.0.1.
 
 Use the base revision ``bira_tile`` until the ECO's must-repair rule is approved against first-silicon fail maps, because the rule changes which tiles test as repairable. The ECO revision ``bira_tile_eco`` is ready to replace it: footprint, pins, macros, clock tree and power grid are the same in both, so either GDS can be placed without touching the chip's floorplan. Its timing margins are thinner than the base's: setup +0.2 ps at SS against +18.0 ps, and hold +2.0 ps at FF against +2.5 ps (sign-off, ``func``).
 

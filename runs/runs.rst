@@ -331,6 +331,37 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - 282 added (16 flops), 0 moved, 103 removed; 1,305 nets rerouted
      - 13,399 / 56.3%
      - release_1_0_1.rst
+   * - layout-1.1
+     - release 1.1's freeze, c6b73a0 with bb62881's power sources, empty build folder
+     - GDS of ``bira_tile``; sign-off run signoff-1.1 at ``--record``: SIGNOFF PASS (29 passed); own
+       checks and hand-off views pass
+     - +13.9 / 0 at SS (sign-off)
+     - +1.0 at FF (sign-off)
+     - 0 after global routing
+     - 0 router violations after 5 iterations; sign-off deck 0
+     - 93,852
+     - 12,307 / 56.7%
+     - layout_1_1.rst
+   * - eco-1.1
+     - the ECO patch of 39d7959 (283 cells, proved) on layout-1.1's base database
+     - placed and globally routed; stopped before its first detailed route
+     - -65.4 / -5,735 on placement parasitics, after sizing and 312 SLVT swaps (domain 3's store)
+     - not read
+     - 0 after incremental global routing
+     - not reached
+     - 287 added (16 flops), 0 moved, 40 removed
+     - not read
+     - layout_1_1.rst
+   * - store-skew-1
+     - as layout-1.1, with ``BIRA_STORE_CLOCK_BALANCE=1`` (0366c0a)
+     - clock tree, then stopped
+     - not read
+     - 2,151 hold buffers after the tree (2,342 in layout-1.1)
+     - not run
+     - not run
+     - not read
+     - not read
+     - layout_1_1.rst
 
 Sign-off runs before release 1.0
 --------------------------------

@@ -9,13 +9,29 @@ rows and columns. The host starts the test, reads the result and reloads a repai
 AXI4-Lite slave on the east edge. A second revision, `bira_tile_eco`, carries the must-repair ECO on the
 same layout.
 
-<img src="runs/bira_tile_route.png" alt="routed tile" width="250">
+<img src="runs/bira_tile_route.png" alt="routed tile, release 1.0.1" width="250"> <img src="runs/bira_tile_route_1_1.png" alt="routed tile, release 1.1 layout" width="250">
 
-The routed base tile of runs release-1 and release-1.0.1, which gave the same layout (`make image-final`): four domain bands stacked south to north, each
-with two face-to-face macro pairs and its fail store between them, and the global column macro on the east
-edge.
+The routed base tile of runs release-1 and release-1.0.1, which gave the same layout, and on the right
+release 1.1's smaller base tile of run layout-1.1 (`make image-final`; each picture fills its frame): four domain bands
+stacked south to north, each with two face-to-face macro pairs and its fail store between them, and the
+global column macro on the east edge.
 
 ## Status
+
+Release 1.1, the same function and ports in a smaller outline, is not released. Its RTL freeze (commit
+c6b73a0) frees the xp5 and xp67 cells in synthesis, which takes 10.1% off the standard-cell area at the
+floorplan (10,312.5 against 11,465.0 um2) and gives a die of 146.502 x 233.010 um (34,136 um2, 6.3%
+smaller) at 50% starting utilization; the area tables are in the specification's Size section and the
+work in `runs/area_recovery.rst`. Its base tile is laid out and signed off: run layout-1.1 from an empty
+build folder and its sign-off run signoff-1.1 give SIGNOFF PASS for `bira_tile` at `--record` (29
+checks passed), the own checks pass and the hand-off views were written and read back
+(`runs/layout_1_1.rst`). The ECO revision on it is open: domain 3's store patch, the only one that
+proves within the 300-cell bar, puts four cells in series on the insertion loop, and the ECO misses
+setup by 65.4 ps on placement parasitics after sizing and SLVT swaps (run eco-1.1). A clock trial that
+delayed the stores' gated branches did not reach that path (run store-skew-1). So neither the ECO's
+sign-off nor the release run of 1.1 (`make signoff RELEASE=1` from a clean checkout) has been made, and
+release 1.0.1 below stays the one to use. `runs/signoff.csv` holds layout-1.1's base figures and still
+release-1.0.1's ECO figures.
 
 Release 1.0.1 is commit c8017dc. Run release-1.0.1 made it: one `make signoff RELEASE=1` in a clean
 checkout of that commit with an empty build folder, which built both revisions to GDS in 2 h 43 min on 15
@@ -47,34 +63,50 @@ Open and known weak:
   clock input inverted, changes no output port in any bench run (run gate-ports-1), and sign-off's design
   check refuses a main bench that binds a check to the gate cell (run gate-bench-1); `doc/checks.rst`
   gives the reason.
-- The ECO revision's margins are thin: setup +0.2 ps at SS and hold +2.0 ps at FF.
+- The ECO revision's margins are thin: setup +0.2 ps at SS and hold +2.0 ps at FF in 1.0.1. On the 1.1
+  base it misses setup by 65.4 ps on placement parasitics (run eco-1.1), and the base endpoint it lengthens
+  has +23.2 ps in the base's extracted timing against +59.5 ps on those parasitics, so the miss at sign-off
+  is expected to be larger. A patch search that bounds the cells added on nets with little slack, or an ECO
+  RTL whose row-limit compare leaves the insertion loop, is the next step; neither is tried.
+- 1.1's base hold at FF is +1.0 ps (1.0.1: +2.5 ps).
 - The tile holds about 94,000 cells against the 52,000 that the requirements estimate (the specification's
   corrected size is 86,000 placed cells). The other known weaknesses are listed in `doc/checks.rst`.
 
-Figures that pass through a macro rest on the typical-only SRAM Liberty, so they are estimates. Every
-figure in the table is from run release-1.0.1 (commit c8017dc).
+Figures that pass through a macro rest on the typical-only SRAM Liberty, so they are estimates. The 1.0.1
+figures are from run release-1.0.1 (commit c8017dc); the 1.1 base figures from runs layout-1.1 and
+signoff-1.1 (commit c6b73a0 with the power sources of bb62881, sign-off at `--record`); the 1.1 ECO column
+from run eco-1.1, whose figures are placed estimates where no sign-off figure exists.
 
-| target (specification) | `bira_tile` (release-1.0.1) | `bira_tile_eco` (release-1.0.1) |
-|---|---|---|
-| sign-off at `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed |
-| setup, `func` at SS / TT / FF, 5% OCV, 35 ps uncertainty | +18.0 / +232.9 / +333.1 ps | +0.2 / +242.4 / +337.9 ps |
-| hold at SS / TT / FF, 8 ps uncertainty, both modes | +15.9 / +8.1 / +2.5 ps | +15.8 / +7.7 / +2.0 ps |
-| slew 320 ps | worst 315.5 ps at SS | worst 315.5 ps at SS |
-| clock trees, port registers within 5% of the period | `core_clk` within 32.2 ps of the mean at SS (limit 58.8) | within 31.4 ps |
-| SLVT at most 28% of cells | 19.01% | 19.18% |
-| 1.6:1 rectangle, 50% starting utilization, die at most 36,430 um2 | 151.285 x 240.760 um (36,423 um2), 1.599:1 core, 50.12% | the same outline, 50.12% |
-| DRC, LVS, router | 0 deck violations, LVS pass, 0 router violations | 0, LVS pass, 0 |
-| static IR drop at most 3% per rail | 1.60% | 1.60% |
-| power at TT on the `workload` bench run (estimate) | 90.8 mW | 90.8 mW |
-| one line per cycle (`FIGURE line_rate`) | 1.0 | 1.0 |
-| clean test and analysis within 3,000 cycles (`FIGURE clean_test_cycles`) | 2,580 | 2,580 |
-| at most 300 cells added or moved by the ECO | | 282 added, 0 moved, 1,305 nets rerouted |
-| the ECO's frozen placement, clock tree, pins and upper layers | | 0 changes beyond the 103 removed cells and the 16 new flops |
-| equal to the RTL (`equiv`, `rtl`) | pass | pass, against the patched RTL |
-| coverage 90% of lines and branches | 98.9% / 98.7% | 98.9% / 98.7% |
-| mutants (the probe bench does not count at a release) | 29 of 30, control 20 of 20 | 29 of 30, control 20 of 20 |
-| scan: 16 chains flushed through every stage | 16 of 16, 13,916 scan flops | 16 of 16, 13,932 scan flops |
-| hand-off views written and read back | every view, `rtr_rdata[0]` 359.8 / 274.8 / 227.7 ps at SS / TT / FF | every view, 360.2 / 275.1 / 228.0 ps |
+| target (specification) | `bira_tile` 1.1 (signoff-1.1) | `bira_tile` 1.0.1 (release-1.0.1) | `bira_tile_eco` 1.1 (eco-1.1) | `bira_tile_eco` 1.0.1 (release-1.0.1) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at `--record`, 29 passed; no `--release` run | SIGNOFF PASS at `--release`, 30 passed | not signed off | SIGNOFF PASS at `--release`, 29 passed |
+| setup, `func` at SS / TT / FF, 5% OCV, 35 ps uncertainty | +13.9 / +231.6 / +335.4 ps | +18.0 / +232.9 / +333.1 ps | -65.4 ps at SS on placement parasitics | +0.2 / +242.4 / +337.9 ps |
+| hold at SS / TT / FF, 8 ps uncertainty, both modes | +27.0 / +15.5 / +1.0 ps | +15.9 / +8.1 / +2.5 ps | not read | +15.8 / +7.7 / +2.0 ps |
+| slew 320 ps | worst 309.0 ps at SS | worst 315.5 ps at SS | not read | worst 315.5 ps at SS |
+| clock trees, port registers within 5% of the period | `core_clk` within 47.8 ps of the mean at SS (limit 58.8) | within 32.2 ps | not read | within 31.4 ps |
+| SLVT at most 28% of cells | 22.39% | 19.01% | not read | 19.18% |
+| 1.6:1 rectangle, 50% starting utilization, die at most 36,430 um2 | 146.502 x 233.010 um (34,136 um2), 1.599:1 core, 50.01% | 151.285 x 240.760 um (36,423 um2), 1.599:1 core, 50.12% | the same outline as the 1.1 base | the same outline as the 1.0.1 base |
+| cells once routed (estimate 52,000) | 93,852, 12,307 um2 | 93,831, 13,376 um2 | 287 added to the base | 282 added to the base |
+| DRC, LVS, router | 0 deck violations, LVS pass, 0 router violations | 0, LVS pass, 0 | not reached | 0, LVS pass, 0 |
+| static IR drop at most 3% per rail | 2.01% at the bump alignment with the fewest landings | 1.60% at the centred alignment | not read | 1.60% |
+| power at TT on the `workload` bench run (estimate) | 88.9 mW | 90.8 mW | not read | 90.8 mW |
+| one line per cycle (`FIGURE line_rate`) | 1.0 | 1.0 | not read | 1.0 |
+| clean test and analysis within 3,000 cycles (`FIGURE clean_test_cycles`) | 2,580 | 2,580 | not read | 2,580 |
+| at most 300 cells added or moved by the ECO | | | 287 added, 0 moved | 282 added, 0 moved, 1,305 nets rerouted |
+| the ECO's frozen placement, clock tree, pins and upper layers | | | not judged | 0 changes beyond the 103 removed cells and the 16 new flops |
+| equal to the RTL (`equiv`, `rtl`) | pass | pass | patch proved store by store against the ECO netlist; sign-off not run | pass, against the patched RTL |
+| coverage 90% of lines and branches | 98.9% / 98.7% | 98.9% / 98.7% | not read | 98.9% / 98.7% |
+| mutants (the probe bench does not count at a release) | 29 of 30 by the main bench, 30 of 30 with the probe bench; control 20 of 20 | 29 of 30, control 20 of 20 | not read | 29 of 30, control 20 of 20 |
+| scan: 16 chains flushed through every stage | 16 of 16, 13,916 scan flops | 16 of 16, 13,916 scan flops | not read | 16 of 16, 13,932 scan flops |
+| hand-off views written and read back | every view, `rtr_rdata[0]` 433.4 / 331.1 / 274.7 ps at SS / TT / FF | every view, 359.8 / 274.8 / 227.7 ps | not written | every view, 360.2 / 275.1 / 228.0 ps |
+
+Margins thinner in 1.1 than in 1.0.1, with their paths (`runs/layout_1_1.rst`): setup at SS on domain 1's
+insertion loop from the fail queue into the store, whose slowest stage is a freed NOR2xp67 behind an
+81-load buffer and whose capturing store register is clocked 108 ps before the launching queue register;
+hold at FF on a store-to-`store_entry` path with no cell between the registers (cause not looked into);
+the port registers' spread, largest at domain 1's store flag `leading_valid[20]` on the store's gated
+branch; and the drop, now signed off at the worst bump alignment. The router outputs' clock-to-output in
+the hand-off models is 74 ps longer at SS; the port budget is met, and the cause was not looked into.
 
 Earlier runs, their stage times and the history of the sign-off runs are in `runs/runs.rst`.
 
