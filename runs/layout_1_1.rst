@@ -5,8 +5,8 @@ Release 1.1's freeze (commit c6b73a0, with its sign-off power sources regenerate
 from an empty build folder on the 15-core machine: run layout-1.1 for the base tile, up to the clock tree
 on 8 threads and from global routing on 12, then the base sign-off run (signoff-1.1, 8 jobs, ``--record``),
 the project's own checks and the hand-off views. The ECO revision on that layout was taken to its placed
-and globally routed stage (run eco-1.1) and stopped there, because its setup misses by 65 ps; the cause is
-below. The layout picture is ``runs/bira_tile_route_1_1.png`` (``make image-final``).
+and routed (run eco-1.1), and misses setup by 65 ps on placement parasitics and by 92 ps on the extracted
+route; the cause is below. The layout picture is ``runs/bira_tile_route_1_1.png`` (``make image-final``).
 
 Base tile (layout-1.1)
 ----------------------
@@ -167,8 +167,14 @@ miss at sign-off would be larger than 65 ps. Domain 3's patch puts four cells in
 failing endpoints. The only patch for domain 3 with fewer levels, from domain 1, needs 169 cells once
 corrected, and with the other three stores' smallest patches (153 cells) and the AXI slave's 3 the
 patch would exceed the 290 cells that the 300-cell bar leaves. The first detailed route of this ECO was
-stopped so that the base sign-off run could have the machine; it was run again afterwards to read the
-ECO's sign-off figures (below).
+stopped so that the base sign-off run could have the machine. It was run again afterwards with the
+same patch (the committed script of 39d7959 gave it again, with the same placed readings): the route took
+one round with 0 violations, and of 93,631 nets that kept their wires 714 got another wire and none lost
+its own. On the extracted route the finishing stage's threshold-voltage ECO read setup at -92.3 ps and
+hold at +1.8 ps (both corners in one session). Its repair then sized base buffers up, among them
+``g_domain[1].u_domain/u_fail_store/place12428`` from BUFx10 to BUFx12f, and the stage's guard stopped it
+because that is no threshold-voltage twin, as the guard must; setup read -59.7 ps with those changes. No
+final database or GDS of the ECO revision exists, so its sign-off run was not started.
 
 Clock trial (store-skew-1)
 --------------------------
@@ -214,7 +220,7 @@ lies within the spread of the two groups, not between their means. With 15 regis
 the period from the core_clk mean at SS (0 before), and no gain where the ECO fails, the trial was stopped
 after the clock tree stage and the flow leaves it off.
 
-Not done in this run, and open: the ECO revision's layout, its frozen exceptions (``make eco-frozen``), its
-goals derived again, its sign-off run, checks and hand-off views. Ways that address the cause are a
+Not done in this run, and open: the ECO revision's finished layout, its frozen exceptions (``make
+eco-frozen``), its goals derived again, its sign-off run, checks and hand-off views. Ways that address the cause are a
 patch search that bounds the cells added on nets with little base slack, or an ECO RTL whose row-limit
 compare does not follow the store's count logic on the loop; neither is tried yet.

@@ -344,11 +344,12 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - layout_1_1.rst
    * - eco-1.1
      - the ECO patch of 39d7959 (283 cells, proved) on layout-1.1's base database
-     - placed and globally routed; stopped before its first detailed route
-     - -65.4 / -5,735 on placement parasitics, after sizing and 312 SLVT swaps (domain 3's store)
-     - not read
+     - routed; the finishing threshold-voltage ECO stopped by its guard (a base buffer resized)
+     - -65.4 / -5,735 on placement parasitics after sizing and 312 SLVT swaps; -92.3 on the extracted
+       route (domain 3's store)
+     - +1.8 (extracted, both corners in one session)
      - 0 after incremental global routing
-     - not reached
+     - 0 router violations in one round; 714 of 93,631 kept wires changed
      - 287 added (16 flops), 0 moved, 40 removed
      - not read
      - layout_1_1.rst

@@ -27,7 +27,8 @@ build folder and its sign-off run signoff-1.1 give SIGNOFF PASS for `bira_tile` 
 checks passed), the own checks pass and the hand-off views were written and read back
 (`runs/layout_1_1.rst`). The ECO revision on it is open: domain 3's store patch, the only one that
 proves within the 300-cell bar, puts four cells in series on the insertion loop, and the ECO misses
-setup by 65.4 ps on placement parasitics after sizing and SLVT swaps (run eco-1.1). A clock trial that
+setup by 65.4 ps on placement parasitics after sizing and SLVT swaps and by 92.3 ps once routed and
+extracted (run eco-1.1). A clock trial that
 delayed the stores' gated branches did not reach that path (run store-skew-1). So neither the ECO's
 sign-off nor the release run of 1.1 (`make signoff RELEASE=1` from a clean checkout) has been made, and
 release 1.0.1 below stays the one to use. `runs/signoff.csv` holds layout-1.1's base figures and still
@@ -64,9 +65,8 @@ Open and known weak:
   check refuses a main bench that binds a check to the gate cell (run gate-bench-1); `doc/checks.rst`
   gives the reason.
 - The ECO revision's margins are thin: setup +0.2 ps at SS and hold +2.0 ps at FF in 1.0.1. On the 1.1
-  base it misses setup by 65.4 ps on placement parasitics (run eco-1.1), and the base endpoint it lengthens
-  has +23.2 ps in the base's extracted timing against +59.5 ps on those parasitics, so the miss at sign-off
-  is expected to be larger. A patch search that bounds the cells added on nets with little slack, or an ECO
+  base it misses setup by 65.4 ps on placement parasitics and by 92.3 ps on the extracted route (run
+  eco-1.1); the base endpoint that it lengthens has +23.2 ps in the base's extracted timing. A patch search that bounds the cells added on nets with little slack, or an ECO
   RTL whose row-limit compare leaves the insertion loop, is the next step; neither is tried.
 - 1.1's base hold at FF is +1.0 ps (1.0.1: +2.5 ps).
 - The tile holds about 94,000 cells against the 52,000 that the requirements estimate (the specification's
@@ -80,19 +80,19 @@ from run eco-1.1, whose figures are placed estimates where no sign-off figure ex
 | target (specification) | `bira_tile` 1.1 (signoff-1.1) | `bira_tile` 1.0.1 (release-1.0.1) | `bira_tile_eco` 1.1 (eco-1.1) | `bira_tile_eco` 1.0.1 (release-1.0.1) |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS at `--record`, 29 passed; no `--release` run | SIGNOFF PASS at `--release`, 30 passed | not signed off | SIGNOFF PASS at `--release`, 29 passed |
-| setup, `func` at SS / TT / FF, 5% OCV, 35 ps uncertainty | +13.9 / +231.6 / +335.4 ps | +18.0 / +232.9 / +333.1 ps | -65.4 ps at SS on placement parasitics | +0.2 / +242.4 / +337.9 ps |
-| hold at SS / TT / FF, 8 ps uncertainty, both modes | +27.0 / +15.5 / +1.0 ps | +15.9 / +8.1 / +2.5 ps | not read | +15.8 / +7.7 / +2.0 ps |
+| setup, `func` at SS / TT / FF, 5% OCV, 35 ps uncertainty | +13.9 / +231.6 / +335.4 ps | +18.0 / +232.9 / +333.1 ps | -92.3 ps, routed and extracted, before the finishing ECO (flow's reading) | +0.2 / +242.4 / +337.9 ps |
+| hold at SS / TT / FF, 8 ps uncertainty, both modes | +27.0 / +15.5 / +1.0 ps | +15.9 / +8.1 / +2.5 ps | +1.8 ps (flow's reading) | +15.8 / +7.7 / +2.0 ps |
 | slew 320 ps | worst 309.0 ps at SS | worst 315.5 ps at SS | not read | worst 315.5 ps at SS |
 | clock trees, port registers within 5% of the period | `core_clk` within 47.8 ps of the mean at SS (limit 58.8) | within 32.2 ps | not read | within 31.4 ps |
 | SLVT at most 28% of cells | 22.39% | 19.01% | not read | 19.18% |
 | 1.6:1 rectangle, 50% starting utilization, die at most 36,430 um2 | 146.502 x 233.010 um (34,136 um2), 1.599:1 core, 50.01% | 151.285 x 240.760 um (36,423 um2), 1.599:1 core, 50.12% | the same outline as the 1.1 base | the same outline as the 1.0.1 base |
 | cells once routed (estimate 52,000) | 93,852, 12,307 um2 | 93,831, 13,376 um2 | 287 added to the base | 282 added to the base |
-| DRC, LVS, router | 0 deck violations, LVS pass, 0 router violations | 0, LVS pass, 0 | not reached | 0, LVS pass, 0 |
+| DRC, LVS, router | 0 deck violations, LVS pass, 0 router violations | 0, LVS pass, 0 | 0 router violations; no GDS | 0, LVS pass, 0 |
 | static IR drop at most 3% per rail | 2.01% at the bump alignment with the fewest landings | 1.60% at the centred alignment | not read | 1.60% |
 | power at TT on the `workload` bench run (estimate) | 88.9 mW | 90.8 mW | not read | 90.8 mW |
 | one line per cycle (`FIGURE line_rate`) | 1.0 | 1.0 | not read | 1.0 |
 | clean test and analysis within 3,000 cycles (`FIGURE clean_test_cycles`) | 2,580 | 2,580 | not read | 2,580 |
-| at most 300 cells added or moved by the ECO | | | 287 added, 0 moved | 282 added, 0 moved, 1,305 nets rerouted |
+| at most 300 cells added or moved by the ECO | | | 287 added, 0 moved, 714 kept wires changed | 282 added, 0 moved, 1,305 nets rerouted |
 | the ECO's frozen placement, clock tree, pins and upper layers | | | not judged | 0 changes beyond the 103 removed cells and the 16 new flops |
 | equal to the RTL (`equiv`, `rtl`) | pass | pass | patch proved store by store against the ECO netlist; sign-off not run | pass, against the patched RTL |
 | coverage 90% of lines and branches | 98.9% / 98.7% | 98.9% / 98.7% | not read | 98.9% / 98.7% |
