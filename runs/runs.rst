@@ -473,6 +473,12 @@ Each was run from the commit named, on the 15-core machine, with the thread or j
      - 641bb63
      - ``.ci/run`` in a fresh clone, ``build/`` linked to an empty folder under /var/cache, empty HOME, nothing else running
      - every check passed, exit 0, 12 min 16 s wall (``ci: wall time 736 s``), peak resident 1.9 GB
+   * - ci-2
+     - 1609538
+     - ``.ci/run`` in a fresh clone, ``build/`` linked to an empty folder under /var/cache, environment
+       cleared but PATH and FLOW_HOME, HOME not yet created, nothing else running
+     - every check passed, exit 0, 14 min 25 s wall (``ci: wall time 865 s``); the place step took 764 s
+       (652 s in ci-1), and ``area-table-test`` joined the scripts lane
 
 Steps of ci-1, from ``build/logs/ci_steps.txt`` (three lanes side by side from 15:31:22):
 

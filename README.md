@@ -56,7 +56,7 @@ release-1's. It changes how the layouts are judged and built:
 - `make signoff` runs the base sign-off only after the ECO's detailed route (`scripts/signoff_all.sh`,
   `make signoff-all-test`); the release run's memory peaked at 35.0 GB, under the 42 GB goal, and stayed
   at or under 24.8 GB after the base route. `make ci` runs in three lanes side by side; `.ci/run` in a
-  fresh clone with an empty build folder and empty HOME took 12 min 16 s (run ci-1, commit 641bb63).
+  fresh clone with an empty build folder and empty HOME took 12 min 16 s (run ci-1, commit 641bb63); at commit 1609538 it took 14 min 25 s (run ci-2).
 
 Open and known weak:
 
