@@ -150,11 +150,21 @@ estimate_parasitics -placement
 # 190 ps of setup slack on the routed tile. The trial brings each store's mean arrival up to its fail
 # queue's with delay cells after the store gate. It moved the stores of domains 0 and 1 by 26 and 69 ps,
 # and none in domains 2 and 3, whose stores already arrive after their queues on average, so it does not
-# reach the ECO's failing path in domain 3 (runs/layout_1_1.rst, run store-skew-1). The flow leaves it off.
+# reach the ECO's failing path in domain 3 (runs/layout_1_1.rst, run store-skew-1). Aimed at the 16 queue
+# head registers that start the loop (run store-skew-2), it moved domains 0, 1 and 3 by 40, 69 and 26 ps and
+# took the ECO's placed setup from -65.4 to -30.0 ps, with 98 registers then beyond 5% of the period from
+# the core_clk mean at SS. The flow leaves it off.
+# BIRA_STORE_CLOCK_TARGET names the queue registers whose mean is the target, by the part of their name
+# after the domain: u_fail_queue/ (all 716, the default) or u_fail_queue/fail_ (the head registers that
+# start the loop's paths).
 if { [info exists ::env(BIRA_STORE_CLOCK_BALANCE)] && $::env(BIRA_STORE_CLOCK_BALANCE) == 1 } {
+  set target_part "u_fail_queue/"
+  if { [info exists ::env(BIRA_STORE_CLOCK_TARGET)] } {
+    set target_part $::env(BIRA_STORE_CLOCK_TARGET)
+  }
   foreach domain {0 1 2 3} {
     ::bira_delay_gated_branch "g_domain\\\[$domain\\\].u_domain/u_store_gate/u_gate" \
-      "g_domain\[$domain\].u_domain/u_fail_store/" "g_domain\[$domain\].u_domain/u_fail_queue/" \
+      "g_domain\[$domain\].u_domain/u_fail_store/" "g_domain\[$domain\].u_domain/$target_part" \
       BUFx2_ASAP7_75t_SL core_clk slow 12
   }
 }

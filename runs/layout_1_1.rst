@@ -218,7 +218,45 @@ In domains 2 and 3 the store already arrives after its queue on average; the fai
 (launch at ``fail_row[3]``, 355 ps, capture at ``local_column[16]``, 243 ps, on the placement estimate)
 lies within the spread of the two groups, not between their means. With 15 registers then beyond 5% of
 the period from the core_clk mean at SS (0 before), and no gain where the ECO fails, the trial was stopped
-after the clock tree stage and the flow leaves it off.
+after the clock tree stage.
+
+A second trial (store-skew-2, ``BIRA_STORE_CLOCK_TARGET=u_fail_queue/fail_``) aimed each store at the
+mean of the 16 queue head registers that start the loop's paths (``fail_row``, ``fail_column``,
+``fail_subarray``, ``fail_valid``), and was taken through global routing, with the ECO's placement stage
+run on its global-route database. The ECO stage reads the same -65.4 ps on layout-1.1's global-route
+database as on its routed one, so the two compare directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - layout-1.1
+     - store-skew-2
+   * - store mean moved, domains 0 / 1 / 2 / 3 (ps)
+     - 0 / 0 / 0 / 0
+     - +40.1 / +69.3 / 0 / +25.6
+   * - registers beyond 5% of the period from the core_clk mean at SS, after the tree
+     - 0
+     - 98
+   * - hold buffers after the tree and at global route
+     - 2,342 and 355
+     - 2,138 and 277
+   * - setup after the tree
+     - +6.6 ps
+     - +9.4 ps
+   * - setup and hold at global route (both corners in one session)
+     - +26.0 / +1.6 ps
+     - +25.1 / +9.7 ps, worst setup at domain 3's ``local_row[17]``
+   * - ECO setup on placement parasitics after sizing and swaps
+     - -65.4 ps (domain 3)
+     - -30.0 ps (57 endpoints in domain 3, 23 in domain 2)
+
+The trial takes 35 ps off the ECO's miss but does not close it, and the extracted route read 27 ps worse
+than placement parasitics on layout-1.1's ECO. The 98 registers away from the mean would also test the
+port registers' 58.8 ps spread at sign-off. The flow leaves both trials off. Moving only the leaf nets of
+each store's allocation registers (``local_row``, ``local_column`` and their neighbours on the loop),
+each by what the paths out of those registers allow, is the next step on this line; it needs a new base
+layout.
 
 Not done in this run, and open: the ECO revision's finished layout, its frozen exceptions (``make
 eco-frozen``), its goals derived again, its sign-off run, checks and hand-off views. Ways that address the cause are a
