@@ -161,3 +161,77 @@ proc ::bira_delay_gated_branch { gate_name prefix target_prefix master_name cloc
   }
   return $count
 }
+
+# STORE LEAVES
+# Useful skew on single leaf nets of a store's gated tree: a leaf whose registers' worst setup slack at D
+# is below goal, while the paths out of them keep more than margin, gets BUFx2 cells after its buffer, one
+# for each step of delay that both allow, at most limit. Slacks are read on placement parasitics, once for
+# the domain: the margin on the paths out of each leaf covers what the other leaves' delays take.
+proc ::bira_delay_store_leaves { domain goal margin master_name step limit } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set pattern "clknet_leaf_*_g_domain\\\[$domain\\\].u_domain/store_clock"
+  set leaves 0
+  set cells 0
+  foreach net [$block getNets] {
+    if { ![string match $pattern [string map {\\ ""} [$net getName]]] } {
+      continue
+    }
+    set driver [::bira_drive_pin $net]
+    if { $driver eq "" } {
+      continue
+    }
+    set in_slack 1e30
+    set out_slack 1e30
+    set registers 0
+    foreach pin [$net getITerms] {
+      if { $pin eq $driver || ![[[$pin getInst] getMaster] isSequential] } {
+        continue
+      }
+      set name [[$pin getInst] getName]
+      set d [get_pins -quiet "$name/D"]
+      set q [get_pins -quiet "$name/QN"]
+      if { [llength $d] != 1 || [llength $q] != 1 } {
+        continue
+      }
+      incr registers
+      set in_slack [expr { min($in_slack, [get_property $d slack_max]) }]
+      set out_slack [expr { min($out_slack, [get_property $q slack_max]) }]
+    }
+    if { $registers == 0 || $in_slack >= $goal } {
+      continue
+    }
+    set delay [expr { min($goal - $in_slack, $out_slack - $margin) }]
+    set count [expr { min($limit, int(floor($delay / $step))) }]
+    if { $count < 1 } {
+      continue
+    }
+    set leaf_net $net
+    set output $driver
+    lassign [[$driver getInst] getLocation] x y
+    set base_name "[string map {\\ "" / _ . _ [ _ ] _} [$net getName]]_skew"
+    for { set i 0 } { $i < $count } { incr i } {
+      set inst [odb::dbInst_create $block $master "${base_name}_$i"]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block "${base_name}_${i}_net"]
+      $branch setSigType CLOCK
+      foreach load [$leaf_net getITerms] {
+        if { $load ne $output } {
+          $load disconnect
+          $load connect $branch
+        }
+      }
+      [$inst findITerm A] connect $leaf_net
+      [$inst findITerm Y] connect $branch
+      set leaf_net $branch
+      set output [$inst findITerm Y]
+    }
+    incr leaves
+    incr cells $count
+    puts [format "clock skew: %s, %d registers, setup in %.1f out %.1f ps, %d cells" [$net getName] $registers \
+      $in_slack $out_slack $count]
+  }
+  estimate_parasitics -placement
+  puts "clock skew: domain $domain, $leaves leaves delayed with $cells cells"
+}

@@ -168,6 +168,18 @@ if { [info exists ::env(BIRA_STORE_CLOCK_BALANCE)] && $::env(BIRA_STORE_CLOCK_BA
       BUFx2_ASAP7_75t_SL core_clk slow 12
   }
 }
+# A third trial (BIRA_STORE_CLOCK_BALANCE=2) delays single leaves of each store's tree instead: a leaf whose
+# registers have less than 200 ps of setup slack at D, on placement parasitics after the tree, takes up
+# to that much delay while the paths out of its registers keep 60 ps (run store-skew-3). It took 1,067 cells
+# and left the ECO's placed setup at -41.8 ps, worse than store-skew-2. The flow leaves it off.
+if { [info exists ::env(BIRA_STORE_CLOCK_BALANCE)] && $::env(BIRA_STORE_CLOCK_BALANCE) == 2 } {
+  set ::clock_tree_built 1
+  source $::env(BIRA_SDC_FILE)
+  estimate_parasitics -placement
+  foreach domain {0 1 2 3} {
+    ::bira_delay_store_leaves $domain 200.0 60.0 BUFx2_ASAP7_75t_SL 14.5 12
+  }
+}
 ::bira_report_latency {core_clk axi_clk} {slow fast}
 
 # PORT BUDGETS AFTER THE TREE

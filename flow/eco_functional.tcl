@@ -813,7 +813,7 @@ foreach flop $new_flops {
   dict set flop_enable [$flop getName] $enable
   set root $enable
   while { [llength [$root getBTerms]] == 0 && [driver_of $root] ne ""
-          && [regexp {^BUF} [[[[driver_of $root] getInst] getMaster] getName]] } {
+          && [regexp {^(BUF|HB)} [[[[driver_of $root] getInst] getMaster] getName]] } {
     set root [[[[driver_of $root] getInst] findITerm A] getNet]
   }
   if { [lsearch -exact [lmap bterm [$root getBTerms] { $bterm getName }] scan_en] < 0 } {

@@ -176,8 +176,8 @@ hold at +1.8 ps (both corners in one session). Its repair then sized base buffer
 because that is no threshold-voltage twin, as the guard must; setup read -59.7 ps with those changes. No
 final database or GDS of the ECO revision exists, so its sign-off run was not started.
 
-Clock trial (store-skew-1)
---------------------------
+Clock trials (store-skew-1 to store-skew-3)
+-------------------------------------------
 
 The worst base path and the ECO's failing paths both run from a fail queue register into the fail store,
 and the store sits behind its domain's clock gate on a branch that the tree builder balanced coarsely. A
@@ -253,10 +253,26 @@ database as on its routed one, so the two compare directly.
 
 The trial takes 35 ps off the ECO's miss but does not close it, and the extracted route read 27 ps worse
 than placement parasitics on layout-1.1's ECO. The 98 registers away from the mean would also test the
-port registers' 58.8 ps spread at sign-off. The flow leaves both trials off. Moving only the leaf nets of
-each store's allocation registers (``local_row``, ``local_column`` and their neighbours on the loop),
-each by what the paths out of those registers allow, is the next step on this line; it needs a new base
-layout.
+port registers' 58.8 ps spread at sign-off.
+
+A third trial (store-skew-3, ``BIRA_STORE_CLOCK_BALANCE=2``) delayed single leaf nets of each store's
+tree instead: every leaf whose registers had less than 200 ps of setup slack at D after the tree, by as
+many BUFx2 cells (about 14.5 ps each, at most 12) as that shortfall and a 60 ps margin on the paths out
+of its registers allowed, on placement parasitics read once per domain. It took 167 leaves and 1,067
+cells (39, 45, 44 and 39 leaves in domains 0 to 3), and put 1,653 registers beyond 5% of the period from
+the core_clk mean at SS, the latest at 445.6 ps. Hold repair then needed 906 buffers after the tree and
+188 at global route (2,342 and 355 in layout-1.1); global route ended with overflow 0, setup +25.1 ps at
+the analyzer and hold +8.3 ps (both corners in one session). The ECO's placement stage on it read -155.3
+ps before sizing, -121.1 after it and -41.8 ps after the swaps, worse than store-skew-2, with 23 failing
+endpoints spread over the stores of domains 1, 2 and 3, the worst at domain 1's ``local_column[10]``.
+The leaves were chosen on the base tile's paths, and the ECO's patch lengthens paths between store
+registers that the skew had set apart, so the margin taken on the base's paths does not hold for the
+ECO's. On this trial the ECO stage's scan-enable check first stopped because hold repair had put an HB
+cell into the scan-enable tree; the check now climbs through HB cells as through buffers.
+
+Three trials of the store clocks thus reduced the ECO's placed miss to -30.0 ps at best and none closed
+it; the flow leaves all three off. A skew that is chosen on the ECO's own paths, or a patch whose cells
+on the loop are bounded by the base's slack, are the ways left on the layout side.
 
 Not done in this run, and open: the ECO revision's finished layout, its frozen exceptions (``make
 eco-frozen``), its goals derived again, its sign-off run, checks and hand-off views. Ways that address the cause are a

@@ -374,6 +374,17 @@ route-2-eco, route-3 and route-4 are routed and carry the whole sign-off run's f
      - not read
      - not read
      - layout_1_1.rst
+   * - store-skew-3
+     - as store-skew-1, with ``BIRA_STORE_CLOCK_BALANCE=2`` (single store leaves delayed, 1,067 cells); the
+       ECO's placement stage of 39d7959's patch on its global-route database
+     - global route; ECO placement stage
+     - +25.1 / 0 at global route; the ECO -41.8 on placement parasitics
+     - +8.3 at global route (both corners in one session)
+     - 0 after global routing and after the ECO's incremental global routing
+     - not run
+     - not read
+     - not read
+     - layout_1_1.rst
 
 Sign-off runs before release 1.0
 --------------------------------

@@ -28,9 +28,9 @@ checks passed), the own checks pass and the hand-off views were written and read
 (`runs/layout_1_1.rst`). The ECO revision on it is open: domain 3's store patch, the only one that
 proves within the 300-cell bar, puts four cells in series on the insertion loop, and the ECO misses
 setup by 65.4 ps on placement parasitics after sizing and SLVT swaps and by 92.3 ps once routed and
-extracted (run eco-1.1). Two clock trials that
-delayed the stores' gated branches took the ECO's placed miss to -30.0 ps at best (runs store-skew-1 and
-store-skew-2, both left off in the flow). So neither the ECO's
+extracted (run eco-1.1). Three clock trials that
+delayed the stores' gated branches or single store leaves took the ECO's placed miss to -30.0 ps at best
+(runs store-skew-1 to store-skew-3, all left off in the flow). So neither the ECO's
 sign-off nor the release run of 1.1 (`make signoff RELEASE=1` from a clean checkout) has been made, and
 release 1.0.1 below stays the one to use. `runs/signoff.csv` holds layout-1.1's base figures and still
 release-1.0.1's ECO figures.
@@ -68,9 +68,9 @@ Open and known weak:
 - The ECO revision's margins are thin: setup +0.2 ps at SS and hold +2.0 ps at FF in 1.0.1. On the 1.1
   base it misses setup by 65.4 ps on placement parasitics and by 92.3 ps on the extracted route (run
   eco-1.1); the base endpoint that it lengthens has +23.2 ps in the base's extracted timing. Delaying the stores' gated branches took the placed miss to -30.0 ps (run
-  store-skew-2). Next steps, none tried yet: delaying only the leaf nets of the stores' allocation registers
-  (a new base layout), a patch search that bounds the cells added on nets with little slack, or an ECO RTL
-  whose row-limit compare leaves the insertion loop.
+  store-skew-2); delaying single store leaves chosen on the base's paths gave -41.8 ps (run store-skew-3).
+  Next steps, none tried yet: a skew chosen on the ECO's own paths, a patch search that bounds the cells
+  added on nets with little slack, or an ECO RTL whose row-limit compare leaves the insertion loop.
 - 1.1's base hold at FF is +1.0 ps (1.0.1: +2.5 ps).
 - The tile holds about 94,000 cells against the 52,000 that the requirements estimate (the specification's
   corrected size is 86,000 placed cells). The other known weaknesses are listed in `doc/checks.rst`.
