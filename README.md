@@ -30,7 +30,8 @@ proves within the 300-cell bar, puts four cells in series on the insertion loop,
 setup by 65.4 ps on placement parasitics after sizing and SLVT swaps and by 92.3 ps once routed and
 extracted (run eco-1.1). Three clock trials that
 delayed the stores' gated branches or single store leaves took the ECO's placed miss to -30.0 ps at best
-(runs store-skew-1 to store-skew-3, all left off in the flow). So neither the ECO's
+(runs store-skew-1 to store-skew-3, all left off in the flow). The ECO's setup miss stands in `signoff/pending` with its best figure and
+its cause. So neither the ECO's
 sign-off nor the release run of 1.1 (`make signoff RELEASE=1` from a clean checkout) has been made, and
 release 1.0.1 below stays the one to use. `runs/signoff.csv` holds layout-1.1's base figures and still
 release-1.0.1's ECO figures.
@@ -39,7 +40,7 @@ Release 1.0.1 is commit c8017dc. Run release-1.0.1 made it: one `make signoff RE
 checkout of that commit with an empty build folder, which built both revisions to GDS in 2 h 43 min on 15
 cores (peak 35.0 GB of memory in use, during the base detailed route). Both revisions give SIGNOFF PASS
 at `--release`, `bira_tile` with 30 checks passed and `bira_tile_eco` with 29, the project's own checks
-pass on both, and the hand-off views of both were written and read back. `signoff/pending` is empty. The
+pass on both, and the hand-off views of both were written and read back. `signoff/pending` was empty at that commit. The
 record is `runs/release_1_0_1.rst`. The check counts include `lock`, the comparison with the locked limits.
 In a checkout without those limits beside it, `lock` is not applicable, and the base then shows 29 checks
 passed and the ECO 28.
