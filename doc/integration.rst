@@ -63,6 +63,7 @@ Resets and start-up
   3. To reload, write CTRL with PORT_CLOSE = 1, read STATUS until PORT_CLOSED is 1, write the repair registers, and write CTRL with PORT_CLOSE = 0.
   4. Write each line before it is read, because a test, a reload and ``rst_n`` leave the contents undefined.
 
+- The router sends no requests until step 2 or 3 has finished, because until then the port is open without a repair.
 - The router port is closed (``rtr_req_ready`` low) during a test and while PORT_CLOSE is 1.
 
 Power

@@ -301,7 +301,7 @@ A read returns the line as last written, through the repair held in the repair r
 Closing the port
 ~~~~~~~~~~~~~~~~
 
-The port is closed when ``rtr_req_ready`` is low and no accepted request is still before its T5 edge. STATUS.PORT_CLOSED shows this. It rises a few cycles after ready falls, once the last accepted request has passed T4, so the host polls it. A test start closes the port by itself. For a fuse reload the host closes it as follows:
+The port is closed when ``rtr_req_ready`` is low, every accepted write has passed its T2 edge and every accepted read has been answered. STATUS.PORT_CLOSED shows this. It rises at most 6 cycles after ready falls, so the host polls it. A test start closes the port by itself. For a fuse reload the host closes it as follows:
 
 1. Write CTRL with PORT_CLOSE = 1.
 2. Read STATUS until PORT_CLOSED = 1.
@@ -409,7 +409,7 @@ STATUS (0x004)
    * - 2
      - PORT_CLOSED
      - 0
-     - ``rtr_req_ready`` is low and the access stages hold no request.
+     - The router port is closed (see Closing the port).
    * - 3
      - TESTING
      - 0
@@ -439,7 +439,7 @@ STATUS (0x004)
      - 0
      - unused
 
-After a start, PORT_CLOSED rises once the access stages have drained and stays 1 until BUSY falls, because the port is closed for the test.
+After a start, PORT_CLOSED rises once the port has closed and stays 1 until BUSY falls.
 
 TEST_CYCLES (0x008)
 ~~~~~~~~~~~~~~~~~~~
@@ -577,7 +577,7 @@ AXI4-Lite behaviour
 -------------------
 
 - The slave holds one write and one read at a time, and the two proceed independently. A new AW or W is accepted only after the previous write's B has been accepted, and a new AR only after the previous R has been accepted.
-- The slave registers every valid at the port and raises the matching ready for one cycle after it has seen the registered valid, so a transfer is accepted at the third ``aclk`` edge after its valid is first driven. The readies are low while the slave is idle.
+- The slave registers every valid at the port and raises the matching ready for one cycle after it has seen the registered valid, so a transfer is accepted at the third ``aclk`` edge after its valid is first driven, or, if that is later, at the second ``aclk`` edge after the previous B or R handshake of its kind. The readies are low while the slave is idle.
 - AW and W may arrive in either order or at the same edge. The slave accepts each (``axi_awready`` and ``axi_wready`` are flops) and, once it holds both, passes the write to the core as a toggle handshake. The core applies or refuses it and answers with a toggle. ``axi_bvalid`` then rises with OKAY or SLVERR, at most 8 ``aclk`` cycles after the edge at which the slave holds both halves. The exact count is not defined.
 - A read accepted at edge A is answered with ``axi_rvalid``, ``axi_rdata`` and ``axi_rresp`` driven from edge A+1, carrying the register as it stood just before edge A+1.
 - B and R hold their values until ``axi_bready`` or ``axi_rready`` is high at an edge.
@@ -602,7 +602,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - Router traffic on a line repaired by a spare row or spare column
      - As above. Spare rows and spare columns are written in the same cycle as the macros.
    * - Test start with router requests in flight
-     - Requests accepted while ready was still high complete normally (writes performed, reads answered at T0+5). The march starts only after the access stages are empty. How many cycles after the AXI write ready falls is free.
+     - Requests accepted while ready was still high complete normally (writes performed, reads answered at T0+5). The march starts once the port is closed. How many cycles after the AXI write ready falls is free.
    * - Router request held at an edge where ready falls
      - It is accepted if ready was high at that edge. Otherwise it waits until ready rises after the test or after PORT_CLOSE is cleared.
    * - Fuse reload with router requests in flight

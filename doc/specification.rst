@@ -38,7 +38,7 @@ Memory organisation
 - A row line is (subarray, row) and a column line is (subarray, column). Lines do not span subarrays.
 - A local spare row or local spare column serves only its subarray. A global spare row replaces row r in all four subarrays of its domain. A global spare column replaces one column of any one subarray of its domain, for all 256 rows.
 - Column steering replaces a column and does not shift the others. Each of the 32 data bits of a subarray reads its macro column, one of the two local spare columns or one of the domain's eight global columns.
-- A row repaired by a spare row is read from and written to the flop row instead of the macro row.
+- A row repaired by a spare row is read from the flop row instead of the macro row, and a write reaches both.
 - Fails in data columns enter the fail stores. Fails in spares are kept beside the spares (see Spare status).
 
 Access path
@@ -73,7 +73,7 @@ The tile accepts one request at each rising edge of ``clk`` at which ``rtr_req_v
 
 - A write reaches the macros and spare-row flops at T2, so a read accepted in the next cycle sees the new data. No bypass is needed.
 - ``rtr_req_ready`` is low while ``rst_n`` is low, while a test or analysis is pending or running, and while the host has set CTRL.PORT_CLOSE. Its flop takes ``rst_n & port_open`` at each edge.
-- The port is closed when ``rtr_req_ready`` is low and T0 to T4 hold no valid request. STATUS.PORT_CLOSED shows it. A test start closes the port and waits for this drain before the march touches the macros.
+- When the port counts as closed is given in the tile interface, section Closing the port. STATUS.PORT_CLOSED shows it. A test start closes the port and waits for it to be closed before the march touches the macros.
 - Repair registers change only while the port is closed and no test or analysis is pending or running. A host write at any other time returns SLVERR and changes nothing.
 - A test destroys the memory contents. After a test or a reload all lines are undefined until written.
 
@@ -237,7 +237,7 @@ One fail f = (t, r, c) is inserted in one cycle when ``fail_valid`` is high:
 
 8. A clear empties all entries and counts and clears the overflow flag.
 
-The must-repair check comes before allocation, so a fail that completes a must-repair line cannot overflow. Once a domain overflows it is unrepairable and its further fails are dropped.
+A fail that completes a must-repair line takes no dependent entry, but it needs a line entry when its line has no owner, and without a free leading entry the domain overflows. Once a domain overflows it is unrepairable and its further fails are dropped.
 
 The global-sparse flag therefore depends on the order of arrival. A single fail on row r of subarray 0 followed by a row line entry on row r of subarray 1 leaves both entries without the flag, while the same two in the other order both carry it. In the first order the single fail is covered by a spare of its own, where a global row could have covered it together with the row line. The case global_sparse_line_entry holds both orders.
 
