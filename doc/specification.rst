@@ -276,7 +276,7 @@ A domain must finish within 256 cycles with a full store. The store's read port 
 Test time
 ~~~~~~~~~
 
-A clean tile takes the drain (2 cycles, or up to 8 with router reads in flight), the clear, 2,560 march operations, the last reads through T1 to T4, and four analyses of a few cycles each. That is about 2,600 cycles from the start command reaching the core to DONE, within the 3,000 required. The testbench measures it as ``FIGURE clean_test_cycles`` and the result goes into runs/.
+A clean tile takes the drain (2 cycles, or up to 8 with router requests in flight), the clear, 2,560 march operations, the last reads through T1 to T4, and four analyses of a few cycles each. That is about 2,600 cycles from the start command reaching the core to DONE, within the 3,000 required. The testbench measures it as ``FIGURE clean_test_cycles`` and the result goes into runs/.
 
 Fails lengthen a test by about one cycle each, because each fail holds the march while it leaves its queue, and the four queues drain in parallel. The march makes 1,280 reads, so a domain takes at most 1,280 x 128 = 163,840 fails, and even a tile with every data cell stuck finishes in under 200,000 cycles. TEST_CYCLES saturates at 2^24 - 1 = 16,777,215, so no test reaches the saturation from the ports.
 
